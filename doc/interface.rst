@@ -1,0 +1,444 @@
+==============================
+Malachite-CBFB interface
+==============================
+
+This document gives everything that is seen at the pins and in the
+registers. The processing behind it is in the specification (Malachite-CBFB
+specification, sections Processing and Kick buffer and DAC lane).
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``adca_dco``
+     - in
+     - west
+     - ADCA_DCO
+     - ADC A data clock, 64 to 100 MHz
+   * - ``adca_data[13:0]``, ``adca_or``
+     - in
+     - west
+     - ADCA_DCO
+     - beam pickup sample (two's complement) and overrange
+   * - ``adcb_dco``
+     - in
+     - south
+     - ADCB_DCO
+     - ADC B data clock
+   * - ``adcb_data[13:0]``, ``adcb_or``
+     - in
+     - south
+     - ADCB_DCO
+     - RF reference sample and overrange
+   * - ``core_clk``
+     - in
+     - south
+     - CORE
+     - 137.5 MHz core clock; 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - south
+     - none
+     - chip reset, active low, asynchronous
+   * - ``dac_clk``
+     - out
+     - east
+     - DAC_CLK
+     - ADCA_DCO inverted, forwarded
+   * - ``dac_data[13:0]``
+     - out
+     - east
+     - DAC_CLK
+     - kick sample (two's complement)
+   * - ``ctl_clk``
+     - in
+     - north
+     - CTL_CLK
+     - 50 MHz control clock
+   * - ``ctl_data[3:0]``
+     - in
+     - north
+     - CTL_CLK
+     - control packets, DDR
+   * - ``sts_clk``
+     - out
+     - north
+     - STS_CLK
+     - CTL_CLK inverted, forwarded
+   * - ``sts_data[3:0]``
+     - out
+     - north
+     - STS_CLK
+     - status responses, SDR
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - north
+     - CORE in shift
+     - test mode and scan shift enable; tie low in use
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - north
+     - CORE in shift
+     - scan chain ends; ``scan_out`` is 0 while ``scan_mode`` is low
+
+Timing at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Rule at the pins
+   * - ADC A, ADC B
+     - data changes 1.2 to 4.5 ns after each DCO rising edge and is captured
+       on the next rising edge
+   * - DAC
+     - data valid from 4.0 ns before to 0.5 ns after each ``dac_clk`` rising
+       edge, into 8 pF
+   * - Control
+     - data changes 1.5 to 5.0 ns after each ``ctl_clk`` edge
+   * - Status
+     - data valid from 4.0 ns before to 0.5 ns after each ``sts_clk`` rising
+       edge, into 8 pF
+   * - Scan shift
+     - inputs change 5 to 15 ns after ``core_clk`` rises, outputs valid 10 ns
+       before the next rising edge
+
+Sample n of the ADC A lane is the value captured at the n-th rising edge of
+``adca_dco`` after reset. A kick sample is launched on a rising edge of
+``adca_dco`` and is valid around the next rising edge of ``dac_clk``.
+
+Control lane
+============
+
+Each ``ctl_clk`` cycle carries one byte. The nibble captured on a falling
+edge is the byte's high nibble, and the nibble captured on the next rising
+edge is its low nibble. Between packets the controller sends the idle byte
+0x00. The deframer looks for the start byte 0xA5 and then takes the next
+eight bytes as the rest of the packet, whatever they hold. Bytes other than
+0xA5 outside a packet are ignored.
+
+.. list-table:: Control packet, 9 bytes
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - 0xA5, start
+   * - 1
+     - command: 0x01 write, 0x02 read, 0x03 soft reset
+   * - 2, 3
+     - address, high byte first
+   * - 4 to 7
+     - data, most significant byte first (zero for a read)
+   * - 8
+     - check code: CRC-8 over bytes 1 to 7, polynomial 0x07, initial value
+       0x00, not reflected, no final XOR
+
+A packet whose check code fails is dropped and counts in ``PKT_ERRORS``. A
+packet with an unknown command, or a write to an address that is not a
+read-write register, is dropped and counts in ``CMD_ERRORS``. A packet cut
+short is completed by the bytes that follow it, so it fails its check code
+(unless those bytes happen to give a valid code), and a start byte inside it
+is not seen. While ``rst_n`` holds the control domain in reset, packets are
+ignored.
+
+A soft reset packet resets the parts whose bits are set in data[3:0]: bit 0
+the core datapath, bit 1 the ADC A lane, bit 2 the ADC B lane and bit 3 the
+DAC lane. The address is ignored. The resets are asserted within four
+``ctl_clk`` cycles after the check code byte and held for 64 ``ctl_clk``
+cycles. A soft reset packet that arrives while one is held adds its bits and
+restarts the 64 cycles. Writes and reads are accepted during a soft reset
+(the register file is not reset by it).
+
+Requests cross to the core through a 4-word FIFO. A packet that finds the
+FIFO full is dropped and counts in ``CMD_ERRORS``. At the core's rate this
+happens only if more than four packets arrive during a core reset.
+
+Status lane
+===========
+
+Each ``sts_clk`` cycle carries one nibble. Between responses the nibble is
+0x0. A read gives one response of 18 nibbles, most significant nibble of
+each field first.
+
+.. list-table:: Status response, 18 nibbles
+   :header-rows: 1
+
+   * - Nibbles
+     - Content
+   * - 0, 1
+     - 0xA, 0x5, start
+   * - 2, 3
+     - result: 0x00 done, 0x01 time-out, 0x02 unmapped address, 0x03 core
+       datapath in reset
+   * - 4 to 7
+     - address of the read
+   * - 8 to 15
+     - data (zero unless the result is 0x00)
+   * - 16, 17
+     - CRC-8 over the result, address and data bytes (7 bytes), as for the
+       control lane
+
+Only one read is outstanding at a time, because the status lane carries half
+the control lane's bit rate. A read is pending from the check code byte of
+its packet until the last nibble of its response has left. A read that
+arrives while another is pending is dropped and counts in ``READ_DROPS``.
+Writes and soft resets are never dropped for this reason. A read of a core
+register (below 0x0120, or 0x0140 and above) is answered within 300
+``ctl_clk`` cycles, and one of a DCO-domain counter either with its value or,
+if that DCO does not answer within 1024 core cycles, with result 0x01.
+
+Registers
+=========
+
+Registers are 32 bits wide, at byte addresses. Unused bits read 0 and
+ignore writes. All counters wrap at 16 bits and are cleared only by
+``rst_n``.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``CTRL``
+     - [0] feedback, [1] pilot, [2] lms, [3] adaptive
+     - 0x0
+     - kick enable, pilot enable, LMS update enable, LMS gain in place of
+       ``GAIN``
+   * - 0x0004
+     - ``DAC_OFFSET``
+     - [9:0]
+     - 64
+     - pickup-to-kicker delay in core cycles
+   * - 0x0008
+     - ``TURN_OFFSET``
+     - [7:0]
+     - 0
+     - ADC sample index of bunch 0's first sample
+   * - 0x000C
+     - ``LMS_CONFIG``
+     - [3:0] MU_SHIFT, [7:4] DWELL, [11:8] MEAN_SHIFT
+     - 0xA44
+     - LMS step 2^-MU_SHIFT, 2^DWELL turns at each pilot point, mean phase
+       time constant 2^MEAN_SHIFT turns (values above 12 act as 12)
+   * - 0x0010
+     - ``PILOT_AMP``
+     - [15:0]
+     - 0
+     - pilot amplitude, signed
+   * - 0x0014
+     - ``PILOT_FREQ``
+     - [15:0]
+     - 0
+     - pilot phase step per turn at point 8
+   * - 0x0018
+     - ``PILOT_STEP``
+     - [15:0]
+     - 0
+     - phase step between pilot points
+   * - 0x001C
+     - ``GAIN_SCALE``
+     - [15:0]
+     - 0
+     - LMS gain scale, signed Q1.14
+   * - 0x0020
+     - ``LANE_ENABLE``
+     - [0] ADC A, [1] ADC B, [2] DAC
+     - 0x7
+     - a disabled ADC lane writes no words, a disabled DAC lane sends zero
+       kicks without counting underruns
+   * - 0x0040 + 4k
+     - ``FIR_TAP`` k = 0..15
+     - [31:16] im, [15:0] re
+     - 0x4000 for k = 0, 0xC000 for k = 1, else 0
+     - filter taps, Q1.14
+   * - 0x0080 + 4m
+     - ``GAIN`` m = 0..15
+     - [31:16] im, [15:0] re
+     - 0
+     - mode gain, Q3.12
+   * - 0x00C0 + 4i
+     - ``SHAPE`` i = 0..15
+     - [15:0]
+     - 0x4000
+     - kick shape over the bucket, Q1.14
+
+``CTRL``, ``DAC_OFFSET``, ``TURN_OFFSET``, ``LMS_CONFIG``, ``PILOT_AMP``,
+``PILOT_FREQ``, ``PILOT_STEP`` and ``GAIN_SCALE`` take effect at the next
+turn start, as the specification's Settings section defines. ``FIR_TAP``,
+``GAIN`` and ``SHAPE`` act from their next use, and from the second kick
+turn after the write at the latest. ``LANE_ENABLE`` crosses to each DCO
+domain and takes effect at that lane's next turn boundary. A read returns
+the value last written, whether or not it has taken effect.
+
+Readback
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Domain
+     - Meaning
+   * - 0x0100
+     - ``STATUS``
+     - [0] locked, [1] history full, [2] kick valid, [3] core datapath in
+       reset, [4] ADC A lane in reset, [5] ADC B lane in reset, [6] DAC lane
+       in reset
+     - CORE
+     - live state
+   * - 0x0104
+     - ``TURN``
+     - [4:0] turn T, [31:16] turns since relock (saturating)
+     - CORE
+     - core turn numbering
+   * - 0x0108
+     - ``TURN_LENGTH``
+     - [9:0]
+     - CORE
+     - last measured turn length L in core cycles
+   * - 0x010C
+     - ``BUSY``
+     - [15:0] last turn, [31:16] most since reset
+     - CORE
+     - core cycles in a turn in which any lane was granted
+   * - 0x0110
+     - ``READY``
+     - [15:0] last turn, [31:16] most since reset
+     - CORE
+     - core cycles from the pop of the first pair of turn T+1 to the
+       publication of bucket 0 of kick turn T+1
+   * - 0x0114
+     - ``RELOCKS``
+     - [15:0]
+     - CORE
+     - relocks
+   * - 0x0118
+     - ``OVERRANGE``
+     - [15:0]
+     - CORE
+     - flagged buckets
+   * - 0x0120
+     - ``PKT_ERRORS``
+     - [15:0]
+     - CTL_CLK
+     - packets with a failed check code
+   * - 0x0124
+     - ``CMD_ERRORS``
+     - [15:0]
+     - CTL_CLK
+     - packets with an unknown command, a write to a read-only address, or
+       a full request FIFO
+   * - 0x0128
+     - ``READ_DROPS``
+     - [15:0]
+     - CTL_CLK
+     - reads dropped while one was pending
+   * - 0x0140
+     - ``DAC_UNDERRUNS``
+     - [15:0]
+     - ADCA_DCO
+     - buckets sent as zero because they were not covered
+   * - 0x0144
+     - ``ADCA_TURN``
+     - [15:0]
+     - ADCA_DCO
+     - ADC A turn counter
+   * - 0x0148
+     - ``ADCB_TURN``
+     - [15:0]
+     - ADCB_DCO
+     - ADC B turn counter
+   * - 0x014C
+     - ``ADCA_GAPS``
+     - [15:0]
+     - ADCA_DCO
+     - ADC A words dropped at a full FIFO
+   * - 0x0150
+     - ``ADCB_GAPS``
+     - [15:0]
+     - ADCB_DCO
+     - ADC B words dropped at a full FIFO
+   * - 0x1000 + 8m
+     - ``LMS_H`` m = 0..15
+     - [31:16] im, [15:0] re
+     - CORE, model RAM
+     - transfer estimate H(m), Q1.14
+   * - 0x1004 + 8m
+     - ``LMS_GAIN`` m = 0..15
+     - [31:16] im, [15:0] re
+     - CORE, model RAM
+     - LMS gain G(m), Q3.12
+   * - 0x2000 + 8(16m + q)
+     - ``CORR_RE`` m, q = 0..15
+     - [31:0]
+     - CORE, pilot RAM
+     - real part of CORR(m, q)
+   * - 0x2004 + 8(16m + q)
+     - ``CORR_IM`` m, q = 0..15
+     - [31:0]
+     - CORE, pilot RAM
+     - imaginary part of CORR(m, q)
+
+A read of an address not in these tables returns result 0x02. A read of the
+model or pilot RAM while the core datapath is in reset, or before its
+relock sweep has ended, returns result 0x03.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write to a scalar setting while the core uses it
+     - the core keeps the copy it took at the turn start; the new value is
+       used from the next turn start
+   * - Two writes to one setting before a turn start
+     - the last one is used
+   * - A write to a table while the core uses it
+     - each use reads the value standing at that moment
+   * - A read of a counter while it steps
+     - the value before or after the step, never a mix of the two (the
+       DCO-domain counters cross by handshake)
+   * - A read of ``LMS_H``, ``LMS_GAIN`` or a correlation while the core
+       updates it
+     - the value before or after that turn's update; the real and imaginary
+       parts of one correlation are two reads and can come from different
+       turns
+   * - Two reads back to back
+     - the second is dropped if it arrives before the first response has
+       left, and counts in ``READ_DROPS``
+   * - A packet during a soft reset
+     - accepted; a read of the model or pilot RAM during a core datapath
+       reset returns result 0x03
+   * - A packet during ``rst_n``
+     - ignored
+   * - A read of a counter in a stopped DCO domain
+     - result 0x01 after 1024 core cycles; later reads of that domain also
+       time out until its late acknowledgement has cleared, and the late
+       data is discarded; reads of other registers are not held up
+   * - Both ports of a two-port SRAM on one address
+     - never happens; the order of the accesses is set by the schedule (see
+       the specification's Memories section)
+   * - The DAC reaching a bucket that is not published
+     - 16 zero samples and one count in ``DAC_UNDERRUNS``, never a stale
+       sample

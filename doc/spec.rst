@@ -1,0 +1,546 @@
+=================================
+Malachite-CBFB specification
+=================================
+
+Malachite-CBFB is a coupled-bunch mode feedback processor for the low-level
+RF of a hadron synchrotron. Sixteen bunches circulate. ADC A samples the beam
+pickup and ADC B the RF reference at 256 times the revolution frequency, which
+is 64 to 100 MHz over the ramp. The chip measures one phase per bunch per
+turn, transforms the sixteen bunch phases into sixteen complex modes, filters
+and scales each mode, adds a pilot tone, and writes the next turn's 256 kick
+samples for the DAC. A pilot-tone LMS keeps a transfer estimate and, if asked
+to, the gain of each mode current. Configuration arrives in packets on the
+control lane, and readback leaves on the status lane.
+
+The chip is one IHP SG13G2 die with a pad ring, implemented flat as the level
+``cbfb_chip``. The RTL holds the pads, behind pad wrappers, and one
+``cbfb_core``. What is seen at the pins and in the registers is specified in
+the interface document (Malachite-CBFB interface). This document gives the
+processing, the clocks and resets, the floorplan and the budgets.
+
+Clocks and modes
+================
+
+There are two modes. In ``func`` the six clocks below exist. In ``shift``
+only ``CORE`` exists, at 40 ns on ``core_clk``, and every flop runs on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - CORE
+     - ``core_clk`` pad
+     - 7.2727 ns
+     - FIFO read sides, all processing, register file, kick buffer write port
+   * - ADCA_DCO
+     - ``adca_dco`` pad
+     - 10 ns
+     - west branch: ADC A capture, sample counter, FIFO write side; east
+       branch: kick buffer read port and DAC lane
+   * - ADCB_DCO
+     - ``adcb_dco`` pad
+     - 10 ns
+     - ADC B capture, sample counter, FIFO write side
+   * - DAC_CLK
+     - generated on ``dac_clk``
+     - 10 ns
+     - ADCA_DCO inverted, forwarded with the DAC data
+   * - CTL_CLK
+     - ``ctl_clk`` pad
+     - 20 ns
+     - DDR capture, packet deframer, response framer
+   * - STS_CLK
+     - generated on ``sts_clk``
+     - 20 ns
+     - CTL_CLK inverted, forwarded with the status data
+
+CORE, ADCA_DCO, ADCB_DCO and CTL_CLK are asynchronous to each other. The
+DCOs are timed at 100 MHz and run from 64 to 100 MHz. Setup uncertainty is 3%
+of each period and hold uncertainty 50 ps.
+
+A turn lasts 256 samples, which is 2.56 us (352 core cycles) at 100 MHz and
+4.0 us (550 core cycles) at 64 MHz.
+
+Crossings
+---------
+
+Every crossing uses one of the schemes below, and each is bounded in the
+constraints by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - ADC A and ADC B sample FIFOs
+     - DCO, CORE
+     - 8 words in flops, Gray pointers through two-flop synchronizers
+   * - Request FIFO (writes, reads, soft resets)
+     - CTL_CLK, CORE
+     - 4 words in flops, Gray pointers
+   * - Response FIFO (read responses)
+     - CORE, CTL_CLK
+     - 2 words in flops, Gray pointers
+   * - Kick buffer data
+     - CORE, ADCA_DCO east
+     - two two-port SRAMs, one write and one read port
+   * - Published-bucket count
+     - CORE, ADCA_DCO east
+     - 9-bit Gray count through two-flop synchronizers
+   * - Kick-valid flag
+     - CORE, ADCA_DCO east
+     - two-flop synchronizer, acknowledged back
+   * - DAC start position, lane enables
+     - CORE, DCO
+     - hold-and-acknowledge handshake
+   * - DCO-domain counters for readback
+     - DCO, CORE
+     - hold-and-acknowledge handshake, with a time-out in CORE
+   * - Resets and single control bits
+     - any
+     - two-flop synchronizer wrapper
+
+Gray-coded buses are bounded at 7.0 ns, below the shorter period of the two
+clocks (CORE), so that no two bits of one bus can be sampled one increment
+apart. Handshake data is bounded at one destination period and is held stable
+from the request until the acknowledgement.
+
+Resets
+======
+
+``rst_n`` asserts the reset of every domain at once. Each domain releases its
+own reset through a reset synchronizer two flops deep. The control lane can
+also reset, one at a time or together, the core datapath, the ADC A lane, the
+ADC B lane and the DAC lane (the soft reset packet of the interface). A soft
+reset is asserted at once in its domain and held for 64 CTL_CLK cycles
+(1.28 us), which is longer than every handshake it has to clear at the slowest
+DCO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it keeps
+     - Minimum length
+   * - ``rst_n``
+     - everything, including the DCO sample counters and the register file
+     - nothing
+     - 200 ns low, with every clock running; 16 cycles of CTL_CLK after the
+       last clock starts if a clock starts late
+   * - core datapath
+     - phase detector, lock, mean phases, accumulators, FIR, LMS state, kick
+       writer, the core sides of the sample FIFOs and the kick buffer
+     - register file settings and counters, request and response FIFOs
+     - 64 CTL_CLK cycles (by construction)
+   * - ADC A lane, ADC B lane
+     - that lane's capture flops and the write side of its FIFO
+     - its sample and turn counters
+     - 64 CTL_CLK cycles
+   * - DAC lane
+     - kick buffer read side, DAC output register (zero kick), underrun
+       counter's crossing
+     - the ADC A counters it reads
+     - 64 CTL_CLK cycles
+
+A FIFO or the kick buffer is held in reset while either of its sides is: each
+side's reset is its own domain's reset ORed with the other side's reset,
+synchronized into it. It leaves reset only after both sides have. While a
+domain is in reset its port accepts nothing. Samples of a lane in reset are
+dropped, packets are ignored, and the DAC outputs a zero kick.
+
+With ``scan_mode`` high the reset synchronizers are bypassed, so that
+``rst_n`` drives every reset directly.
+
+Timebase and relock
+===================
+
+The bunch numbering must survive a reset of one lane. Each DCO domain
+therefore keeps an 8-bit sample counter and a 16-bit turn counter, which only
+``rst_n`` resets. The sample counter counts every DCO rising edge from the
+release of that domain's ``rst_n`` synchronizer, in or out of a lane reset.
+A sample taken at count 0 is the turn start.
+
+Each FIFO word carries the sample, its overrange bit, a turn-start bit, and a
+gap bit that is set on the first word written after a word was dropped
+because the FIFO was full. ADC A words also carry the low five bits of the ADC
+A turn counter, so that the core can number its turns in the ADC A timebase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Word
+   * - ADC A
+     - gap (1), turn[4:0] (5), turn start (1), overrange (1), data (14):
+       22 bits
+   * - ADC B
+     - gap (1), turn start (1), overrange (1), data (14): 17 bits
+
+The core pops the two FIFOs in step, one pair per sample. It is *locked*
+while it does so. It enters lock as follows. Out of reset, or after losing
+lock, it discards words from each FIFO until the head of each holds a word
+with the turn-start bit set, then pops that pair as sample 0 of a turn and is
+locked. The core's turn number T takes the turn field of that ADC A word, and
+the turn is called the relock turn R. Lock is lost when any of these happens:
+
+- a popped pair has the turn-start bit in exactly one word
+- a popped word has its gap bit set
+- while locked, one FIFO is empty for 64 core cycles while the other holds
+  a word (a stopped or reset lane)
+- a reset of the core datapath
+
+The pairing of A and B samples can differ by one sample between starts,
+because the two DCOs have unrelated phase. The notch removes the resulting
+constant phase.
+
+Bunch b of the core's turn T holds the pairs n = 16b to 16b+15, counted
+from the pair with sample index equal to the turn offset setting (the
+interface's ``TURN_OFFSET``) in the ADC counters. The ADC A turn that holds
+that pair numbers the core's turn.
+
+A relock resets the processing state as if the turns before R never
+happened: mean phases, mode accumulators, the history, the pilot phase and
+the LMS state start afresh, and the published-bucket count is reloaded
+(see Kick buffer). The core then sends zero kicks until the 16-turn history
+has refilled.
+
+Processing
+==========
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds towards minus infinity. ``sat16`` clamps to -32768..32767 and
+``sat14`` to -8192..8191. Sums inside one step are exact, so the order in
+which the lanes produce the terms never changes a result. Complex values are
+pairs (re, im). Wrapping sums are taken modulo 2^16 (or 2^32 where stated).
+
+Fixed tables
+------------
+
+- Demodulation, i = 0..15: ``C[i] = round(2047 cos(2 pi i/16))``,
+  ``S[i] = round(-2047 sin(2 pi i/16))`` (12-bit).
+- Mode twiddles, k = 0..15: ``W[k] = (round(16384 cos(2 pi k/16)),
+  round(-16384 sin(2 pi k/16)))`` (Q1.14). ``W^(mb)`` means ``W[(m b) mod
+  16]`` and ``W^(-mb)`` means ``W[(-m b) mod 16]``.
+- Pilot phasor, j = 0..63: ``U[j] = (round(16384 cos(2 pi j/64)),
+  round(16384 sin(2 pi j/64)))``.
+- CORDIC angles, i = 0..11: ``A[i] = round(atan(2^-i) 65536 / (2 pi))``.
+
+Here round() rounds halves away from zero. Angles are 16 bits, with 2^16 for
+a full turn of 360 degrees.
+
+Phase detector
+--------------
+
+For each bucket b of turn T, with a[i] and r[i] its 16 ADC A and ADC B
+samples (14-bit signed):
+
+1. ``Ia = sum a[i] C[i]``, ``Qa = sum a[i] S[i]``, and ``Ir``, ``Qr`` alike
+   from r (30-bit exact sums).
+2. Each pair is taken to 18 bits: ``x = Ia >>> 12``, ``y = Qa >>> 12``.
+3. CORDIC vectoring on (x, y), in 21-bit arithmetic. If x < 0, then
+   ``x, y = -x, -y`` and ``z = 32768``, else ``z = 0``. For i = 0 to 11: if
+   ``y < 0``, then ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``,
+   else ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``. The result is
+   z modulo 2^16.
+4. ``phase(b) = za - zr`` modulo 2^16, as a signed 16-bit angle.
+
+A bucket in which any of the 32 samples has its overrange bit set is
+flagged. A flagged bucket counts once in the overrange counter.
+
+Mean phase and deviation
+------------------------
+
+A bunch sitting near 180 degrees must not wrap between +179 and -179
+degrees. Each bunch therefore keeps a mean phase ``M(b)`` of 28 bits (16
+integer and 12 fraction bits), and only the deviation enters the modes:
+
+- ``d(b) = phase(b) - M(b)[27:12]`` modulo 2^16, signed.
+- ``M(b) = M(b) + (d(b) << (12 - K))`` modulo 2^28, with K the interface's
+  ``MEAN_SHIFT`` (0 to 12, reset value 10, a time constant of 1024 turns,
+  far below the synchrotron frequency).
+- In the relock turn R, ``M(b) = phase(b) << 12`` and ``d(b) = 0``.
+- For a flagged bucket, ``d(b) = 0`` and M(b) is kept.
+
+Mode transform
+--------------
+
+For each turn T and mode m = 0..15:
+``acc_T(m) = sum over b of ((d(b) W^(mb).re) >>> 18, (d(b) W^(mb).im) >>> 18)``,
+each part a wrapping 16-bit sum. Each term is at most 2^11 in size, so the
+sum wraps only for mode 0 with all sixteen deviations at -32768.
+
+Mode filter and gain
+--------------------
+
+The filter has 16 complex taps h(k), k = 0..15 (Q1.14), from the interface's
+``FIR_TAP`` registers. Complex taps let a filter pass one synchrotron
+sideband and not its mirror, so that a gain can turn a mode's phase. The
+default taps (h(0) = 1, h(1) = -1) give a notch at the revolution line. For
+every turn T:
+
+- ``y_T(m) = sat16((sum over k of h(k) acc_(T-k)(m)) >>> 14)``, an exact
+  complex sum. Turns before R count as zero.
+- ``u_T(m) = sat16(((G(m) y_T(m)) >>> 12) + p_T(m))``, part by part, with
+  G(m) the mode's gain (Q3.12) and p_T(m) the pilot phasor.
+
+With ``CTRL.adaptive`` clear, G(m) is the ``GAIN`` register of mode m. With
+it set, G(m) is the LMS gain of mode m as it stood before turn T's update.
+
+Pilot
+-----
+
+The pilot phase ``phi`` is one 16-bit accumulator, zero in turn R. For
+every turn T:
+
+- the point ``q_T = ((T - R) >> DWELL) mod 16``;
+- the phasor ``p_T(m) = (PILOT_AMP U[j].re >>> 14, PILOT_AMP U[j].im >>>
+  14)``, with ``j = (phi + 4096 m^2)[15:10]``; the quadratic term spreads the
+  pilot over the bunches rather than into bunch 0 alone;
+- ``p_T(m) = 0`` when ``CTRL.pilot`` is clear;
+- then ``phi = phi + PILOT_FREQ + (q_T - 8) PILOT_STEP`` modulo 2^16.
+
+Inverse transform and kick
+--------------------------
+
+``kick_(T+1)(b) = sat16((sum over m of Re(u_T(m) W^(-mb))) >>> 18)``, an
+exact sum, with ``Re(u W) = u.re W.re - u.im W.im``. Sample i of bucket b
+is ``sat14((kick_(T+1)(b) SHAPE[i]) >>> 16)``, with SHAPE the interface's
+16-entry shape table (signed, Q1.14). These 256 samples are the kick of turn
+T+1.
+
+The kick of turn T+1 is zero in every sample unless all of these hold:
+
+- turn T is at least R + 15, so that the history holds 16 turns since R;
+- ``CTRL.feedback`` is set.
+
+A turn whose kick followed these rules is *active*.
+
+Correlation and LMS
+-------------------
+
+At the end of every turn T whose kick (computed from turn T-1, with
+``p_(T-1)``) was active and had ``CTRL.pilot`` set, for all m:
+
+- ``CORR(m, q_(T-1)) += ((acc_T(m) conj(p_(T-1)(m))) >>> 14)``, part by
+  part, each a wrapping 32-bit sum in the pilot RAM.
+
+In the same turns, with ``CTRL.lms`` set, mode ``mu = T mod 16`` updates its
+transfer estimate H (Q1.14, zero after relock):
+
+- ``e = acc_T(mu) - sat16((H p_(T-1)(mu)) >>> 14)``, then
+  ``H = sat16(H + ((e conj(p_(T-1)(mu))) >>> (14 + MU_SHIFT)))``;
+- with ``CTRL.adaptive`` set, ``G(mu) = sat16(((-GAIN_SCALE) conj(H)) >>> 14)``,
+  taking effect from the kick of turn T+2.
+
+After a relock the LMS gains start as the ``GAIN`` registers.
+
+Settings
+--------
+
+The scalar settings (``CTRL``, ``DAC_OFFSET``, ``TURN_OFFSET``,
+``LMS_CONFIG``, ``PILOT_AMP``, ``PILOT_FREQ``, ``PILOT_STEP``,
+``GAIN_SCALE``) are staged when written, and the core takes a copy of all of
+them when it pops the first pair of each turn. Each use reads the copy that
+stands when it runs, which the schedule fixes as follows:
+
+- the mean phases of turn T use the copy taken at the start of turn T;
+- the tail of turn T, which is everything after bunch 15's deviation (the
+  newest tap, the gain, the pilot phasor and phase step, the inverse
+  transform, the shape, the correlation and the LMS), uses the copy taken at
+  the start of turn T+1, since the tail always starts after that pop;
+- the DAC start position is computed from the copy taken at each turn start.
+
+A change of the copied ``TURN_OFFSET`` moves the turn boundaries, so the core
+then relocks.
+
+The tables (``FIR_TAP``, ``GAIN``, ``SHAPE``) are used as they stand when
+read. They act only on the kicks, never on the state, so a table write that
+lands during a turn's tail can change part of one kick turn, and every kick
+turn whose tail starts after the write uses the new values.
+
+Kick buffer and DAC lane
+========================
+
+Kick turn T+1 is written into the kick buffer of its parity, ``u_kick_ram0``
+for even turns and ``u_kick_ram1`` for odd ones, in bunch order with bunch 0
+first. The 16 samples of a bucket are written in 16 consecutive core cycles.
+A bucket is *published* when its first sample is written: the writer never
+stalls within a bucket and writes faster than the DAC reads, so the reader
+cannot overtake it.
+
+The published-bucket count P is a 9-bit count, ``P = 16 (T+1) + n`` modulo
+512, where n is the number of published buckets of kick turn T+1. It
+crosses to the DAC lane in Gray code. Bucket j of the DAC lane's turn tau is
+covered when ``(P - (16 tau + j)) mod 512`` lies in 1..255.
+
+At each relock, and after any reset of the core datapath or the DAC lane,
+the kick buffer is invalidated: the core clears the kick-valid flag, waits
+for its acknowledgement from the DAC lane, loads P with ``16 (R+1)``, and sets
+the flag again two core cycles later. Without the flag every bucket counts
+as not covered.
+
+The DAC lane numbers its turns tau by the ADC A turn counter. The first
+sample of kick turn tau leaves the DAC pins D ADCA_DCO periods after the
+rising edge that captured, at the ADC A pins, the last sample of the core's
+turn tau-1, and the other 255 samples follow one per period. In the ADC A
+counters that edge is ``256 tau + TURN_OFFSET - 1``, so sample k of kick turn
+tau is launched at the edge whose count is ``256 tau + S + k`` with
+``S = TURN_OFFSET - 1 + D``. The DAC lane starts its read pipeline early by
+its own depth. For each bucket it checks coverage before its first sample is
+read. A bucket that is not covered, or whose kick buffer is invalid, is sent
+as 16 zero samples and counts once in the underrun counter. A zero kick is
+code 0 on the pins.
+
+The DAC offset is set in core cycles (``DAC_OFFSET``), because the
+pickup-to-kicker budget is a time. Every turn the core measures the turn
+length L in core cycles (between the pops of two turn-start pairs) and
+computes ``D = min(255, max(8, floor(DAC_OFFSET 256 / L)))``. S, 9 bits, crosses by
+handshake and takes effect at the DAC lane's next turn boundary. Before the
+first measured turn after a relock, L is taken as 352. The latency is then D
+sample periods, which is at most ``DAC_OFFSET`` core cycles.
+
+The two ports of one kick buffer never meet on one word: the writer fills
+buffer (T+1) mod 2 while the reader plays buffer T mod 2 or later.
+
+Lanes and schedule
+==================
+
+A complex multiply-accumulate lane (``cmac_lane``) computes per cycle either
+one complex product, or two real-by-complex products, or two real parts of
+complex products, with four 16 by 16 multipliers and a two-cycle pipeline.
+``NUM_LANES`` lanes (2 to 4) are shared by the lane scheduler
+(``lane_scheduler``) between the mode transform, the filter, the gain, the
+inverse transform and the pilot. The scheduler grants requests by fixed
+priority, latency-critical work first: bunch 15's mode transform, the newest
+tap, the gain and bunch 0's inverse transform, then the other inverse
+transform terms, the older taps, the pilot and the LMS.
+
+.. list-table:: Lane work per turn
+   :header-rows: 1
+
+   * - Work
+     - Operations
+     - Lane cycles
+   * - Mode transform
+     - 256 real by complex
+     - 128
+   * - FIR, 16 complex taps
+     - 256 complex
+     - 256
+   * - Gain
+     - 16 complex
+     - 16
+   * - Inverse transform
+     - 256 real parts
+     - 128
+   * - Pilot phasors
+     - 16 real by complex
+     - 8
+   * - Correlation and LMS
+     - 16 + 3 complex
+     - 19
+   * - Total
+     -
+     - 555
+
+At 2, 3 and 4 lanes the scheduler is busy about 278, 185 and 139 cycles a
+turn, against 352 at 100 MHz sampling and 550 at 64 MHz. The accumulator RAM
+takes one read-modify-write per cycle, so the mode transform uses 16 of the
+22 core cycles between bunches at 100 MHz.
+
+Latency
+=======
+
+The latency runs from the capture of bunch 15's last sample at the ADC A pins
+to the launch of bunch 0's first kick sample at the DAC pins. It must stay
+within 64 core cycles at every sampling rate from 64 to 100 MHz. With
+``DAC_OFFSET`` at 64 the DAC launches bunch 0 at most 64 core cycles after
+that capture, so the design is on time when bucket 0 is published early
+enough for the published count to cross and the first sample to be read.
+Otherwise bucket 0 goes out as a zero kick and counts as an underrun.
+
+.. list-table:: Latency budget in core cycles (estimate, before layout)
+   :header-rows: 1
+
+   * - Stage
+     - 100 MHz
+     - 64 MHz
+   * - ADC capture flop and FIFO write (2 DCO cycles)
+     - 3
+     - 4
+   * - Pointer synchronizer and pop
+     - 3
+     - 3
+   * - Bucket sums close
+     - 2
+     - 2
+   * - CORDIC, 3 iterations a cycle, and phase difference
+     - 6
+     - 6
+   * - Mean phase and deviation
+     - 1
+     - 1
+   * - Bunch 15 mode transform, 16 read-modify-writes
+     - 18
+     - 18
+   * - Newest tap, gain and pilot, streamed by mode
+     - 6
+     - 6
+   * - Bunch 0 inverse transform, shape and first write
+     - 4
+     - 4
+   * - Published count crossing, registered read, DAC flop (5 DCO cycles)
+     - 7
+     - 11
+   * - Total
+     - 50
+     - 55
+
+The bench measures the latency at the pins at 64 and 100 MHz and prints
+``FIGURE kick_latency_cycles``, and the scheduler's busy cycles as
+``FIGURE update_cycles``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content and address
+   * - ``u_acc_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``acc(m)`` at address m, {im, re}; port A reads, port B writes
+   * - ``u_hist_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``acc_T(m)`` at address {T[3:0], m}; port A reads, port B writes
+   * - ``u_kick_ram0``, ``u_kick_ram1``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - kick sample 16b+i at address 16b+i; port A writes on CORE, port B
+       reads on ADCA_DCO
+   * - ``u_model_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - H(m) and the LMS gain G(m) at address m, ``p_(T-1)(m)`` at 16+m
+   * - ``u_pilot_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``CORR(m, q)`` at address 16m+q, {im, re}
+
+Each macro stands behind a wrapper with its read data registered at once in
+flops at the macro's pins. The clock to output is about 5.3 ns at the slow
+corner, so a read leaves about 1.3 ns of the 7.27 ns period for the logic
+behind it, and this is the critical path. BIST inputs are tied off, A_DLY and
+B_DLY are tied to 1, and the macros are disabled while ``scan_en`` is high.
+
+The two-port macros have no conflict handling. The accumulator RAM is read
+for mode m of bunch b at least 22 core cycles after it was written for
+bunch b-1, and the history RAM is written for turn T only after its reads
+for turn T are done, so neither meets one address on both ports. The kick
+buffers are covered above. After a relock the accumulator RAM is not read
+for bunch 0, whose sums start from zero.
