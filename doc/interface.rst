@@ -111,8 +111,11 @@ Timing at the pins
      - inputs change 5 to 15 ns after ``core_clk`` rises, outputs valid 10 ns
        before the next rising edge
 
-Sample n of the ADC A lane is the value captured at the n-th rising edge of
-``adca_dco`` after reset. A kick sample is launched on a rising edge of
+The ADC sample counters start with ``rst_n``. When ``rst_n`` rises at least
+1 ns before a rising edge of a DCO, the value at that lane's pins at the third
+rising edge from there (two edges for the reset synchronizer) is sample 0, and
+the value at each later rising edge is the next sample. A lane reset never
+moves this numbering. A kick sample is launched on a rising edge of
 ``adca_dco`` and is valid around the next rising edge of ``dac_clk``.
 
 Control lane

@@ -544,3 +544,75 @@ bunch b-1, and the history RAM is written for turn T only after its reads
 for turn T are done, so neither meets one address on both ports. The kick
 buffers are covered above. After a relock the accumulator RAM is not read
 for bunch 0, whose sums start from zero.
+
+Port budgets
+============
+
+The figures below are from the kit's slow-corner Liberty (1.08 V, 125 C)
+and are estimates until the layout is timed.
+
+ADC lanes
+---------
+
+ADC data changes 1.2 to 4.5 ns after each DCO rising edge and is captured
+on the next rising edge, 10 ns later. The input pad (sg13g2_IOPadIn) takes
+0.13 ns for a rising and 0.68 ns for a falling edge, and the DCO passes
+through the same pad type. Counting from the DCO pad, the data has
+
+- a setup margin of 10 - 4.5 - 0.3 (uncertainty) = 5.2 ns, plus the DCO tree
+  insertion, less the flop's setup time, and
+- a hold margin of 1.2 - 0.05 = 1.15 ns, less the DCO tree insertion and
+  the flop's hold time.
+
+Hold binds, so each DCO drives a small tree of its own lane, and the capture
+flops sit within 100 um of their pads. The spread of data-minus-DCO arrival
+across one lane's capture flops must stay within 0.6 ns. Since the pad alone
+differs by 0.55 ns between rise and fall, the spread is taken per transition
+(rising data bits against each other, and falling against falling), with the
+ADC's edge rate given by ``set_input_transition``.
+
+DAC and status lanes
+--------------------
+
+DAC data is launched on the ADCA_DCO rising edge from flops on the east
+branch, and DAC_CLK leaves through an inverter on the same leaf, so the
+DAC_CLK rising edge comes half a period (5 ns) after the launch edge. Data
+must be valid 4.0 ns before that edge. Both leave through sg13g2_IOPadOut30mA,
+which takes about 3.9 ns into 8 pF, so the pads cancel and the setup margin
+is 5 - 4.0 = 1.0 ns, less the flop's clock-to-output beyond the inverter's
+(about 0.3 ns) and 5% OCV on the two pads (about 0.4 ns): about 0.3 ns. The
+hold margin is about 4.5 ns. The data-to-clock skew at the pads must stay
+within 0.8 ns, and the clock path is made to lag the data a little so the
+setup side keeps its margin.
+
+The status lane is built the same way on CTL_CLK. STS_CLK rises 10 ns after
+the launch edge, which leaves about 5 ns of setup margin.
+
+The DAC launch flops sit on the east branch of ADCA_DCO, about 1 ns after
+the ADC A capture flops on the west branch. They are listed as an offset
+group for sign-off's port-register band, and the west branch stays short.
+
+Control lane
+------------
+
+Control data changes 1.5 to 5.0 ns after each CTL_CLK edge. Data launched on
+the rising edge is captured on the falling edge and the other way round, so
+each capture has 10 - 5.0 - 0.6 = 4.4 ns of setup margin and 1.5 - 0.05 =
+1.45 ns of hold margin before the pad and tree delays.
+
+Scan shift
+----------
+
+In ``shift`` the tester's inputs change 5 to 15 ns after ``core_clk`` rises at
+the pin, and outputs must be valid 10 ns before the next rising edge, with no
+hold requirement. At 40 ns this leaves 25 ns for each input path and 30 ns
+for each output path.
+
+SRAM read path
+--------------
+
+The macros' clock to output is about 5.3 ns at the slow corner. The read data
+flop sits at the macro's pins, so the path from the clock edge to that flop
+takes 5.3 ns plus a short wire and the flop's setup, within 7.27 - 0.22
+(uncertainty) = 7.05 ns. This leaves about 1.3 ns, and no logic may stand
+between a macro output and its flop.

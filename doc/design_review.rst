@@ -1,0 +1,151 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below has its failing case,
+the fix now in the specification, and the test or run that must show it.
+R1 to R11 are serious, R12 and R13 minor. A second reading of the plan gave
+the cases C1 to C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The kick has no pilot term, so the correlations hold only beam noise
+       and the transfer estimates follow noise.
+     - serious
+     - The inverse transform takes G(m) y(m) + p(m). The lane budget counts
+       the pilot.
+     - @R1
+   * - R2
+     - The writer and the DAC choose buffers from unrelated turn counts, so
+       every kick can be a turn late with no underrun counted.
+     - serious
+     - Buffers are chosen by the parity of the ADC A turn, and the
+       published-bucket count carries the turn.
+     - @R2
+   * - R3
+     - An equality test on pointers lets the DAC play a word two turns old,
+       and lets the ports meet on one word.
+     - serious
+     - A bucket is played only when the published count covers it, else 16
+       zeros and one underrun. Any reset invalidates both buffers.
+     - @R3
+   * - R4
+     - A lane reset drops samples that the core does not count, so every
+       later bucket straddles two bunches.
+     - serious
+     - Each DCO domain keeps a sample counter reset only by ``rst_n`` and
+       marks turn starts in the FIFO words. The core relocks to them.
+     - @R4
+   * - R5
+     - A DAC offset in samples cannot meet 64 core cycles at both ends of the
+       ramp.
+     - serious
+     - The offset is set in core cycles and converted each turn from the
+       measured turn length.
+     - @R5
+   * - R6
+     - The latency was counted over a shorter span than the requirement's,
+       leaving out the ADC FIFO and the DAC-side stages.
+     - serious
+     - The span runs from the ADC A pins to the DAC pins, and the bench
+       measures it there.
+     - @R6
+   * - R7
+     - Multi-bit DAC-lane settings and counters crossed bit by bit and could
+       be seen one increment apart.
+     - serious
+     - Hold-and-acknowledge handshakes for settings and counters, taking
+       effect at the lane's turn boundary.
+     - @R7
+   * - R8
+     - Back-to-back reads overflow the response FIFO, since the status lane
+       carries half the control rate and has no back-pressure.
+     - serious
+     - One read outstanding; a read while one is pending is dropped and
+       counted.
+     - @R8
+   * - R9
+     - A falling-edge capture flop behind a rising-edge one in a chain
+       shifts no bit of its own, so the flush fails.
+     - serious
+     - Falling-edge flops stand at the head of their chain. Clock gates are
+       sg13g2_lgcp_1 with ``scan_en`` in the enable.
+     - scan shift simulation on the final netlist
+   * - R10
+     - The east edge needs more slots than planned, and a core supply pad
+       beside the keep-out would need a wire across it.
+     - serious
+     - Keep-out slots hold only I/O supply pads or fillers, core pairs stand
+       on three edges, the die is set by the pad ring.
+     - floorplan check; grid and IR checks of the sign-off run
+   * - R11
+     - The two ADCA_DCO branches put the DAC launch flops outside sign-off's
+       300 ps band, and padding the west branch would take the ADC hold
+       margin.
+     - serious
+     - The DAC launch flops and the forwarding inverter are an offset group,
+       and the west branch stays short.
+     - sign-off clocks and slack checks; lane spread and skew script
+   * - R12
+     - The input pad's rise and fall delays differ by 0.55 ns, inside a
+       0.6 ns spread.
+     - minor
+     - Spread and output skew are taken per transition, with the ADC edge
+       rate set by ``set_input_transition``.
+     - lane spread and skew script
+   * - R13
+     - A Gray pointer bounded by the destination period can be sampled one
+       increment apart.
+     - minor
+     - Every Gray bus is bounded at 7.0 ns, below the shorter period.
+     - sign-off constrained and exceptions checks
+   * - C1
+     - With real FIR taps a gain of j gives no kick for mode 0, and modes m
+       and 16-m cannot both be turned by one phase.
+     - serious
+     - Complex FIR taps, so that a filter can pass one synchrotron sideband.
+     - @C1
+   * - C2
+     - After a reset of the core alone its turn number no longer matches the
+       DAC lane's, and with a one-bit tag half of all resets play a stale
+       buffer.
+     - serious
+     - ADC A words carry five bits of the ADC A turn, which the core loads at
+       every relock.
+     - @C2
+   * - C3
+     - A DCO that stops loses its sample counter's place against the running
+       lane, and the lanes never relock.
+     - serious
+     - Not fixed. The counter reload from the running lane is not built.
+     - listed as open
+   * - C4
+     - A bunch near 180 degrees wraps between +179 and -179 degrees, and the
+       358-degree steps pass the notch as a false kick.
+     - serious
+     - A tracked mean phase per bunch is subtracted modulo 360 degrees before
+       the mode transform.
+     - @C4
+   * - C5
+     - Waiting for a whole written bucket adds 15 cycles and takes the
+       latency over 64.
+     - serious
+     - A bucket is published at its first sample and written in 16
+       consecutive cycles. The DCO stages are budgeted at 64 MHz apart.
+     - @C5
+   * - C6
+     - A read of a counter in a stopped DCO domain stays pending, and every
+       later read is dropped.
+     - serious
+     - Such a read ends after 1024 core cycles with a time-out result. The
+       late acknowledgement is discarded.
+     - @C6
