@@ -143,16 +143,18 @@ DCO.
      - its sample and turn counters
      - 64 CTL_CLK cycles
    * - DAC lane
-     - kick buffer read side, DAC output register (zero kick), underrun
-       counter's crossing
-     - the ADC A counters it reads
+     - kick buffer read side and DAC output register (zero kick)
+     - the ADC A counters it reads, the underrun counter and the readback
+       handshakes, which only ``rst_n`` resets
      - 64 CTL_CLK cycles
 
 A FIFO or the kick buffer is held in reset while either of its sides is: each
 side's reset is its own domain's reset ORed with the other side's reset,
 synchronized into it. It leaves reset only after both sides have. While a
 domain is in reset its port accepts nothing. Samples of a lane in reset are
-dropped, packets are ignored, and the DAC outputs a zero kick.
+dropped, packets are ignored, and the DAC outputs a zero kick. A sample FIFO
+whose core side is in reset shows full to its lane, so the lane's gap counter
+also counts the samples dropped during a core datapath reset.
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so that
 ``rst_n`` drives every reset directly.
@@ -182,18 +184,22 @@ A turn counter, so that the core can number its turns in the ADC A timebase.
    * - ADC B
      - gap (1), turn start (1), overrange (1), data (14): 17 bits
 
-The core pops the two FIFOs in step, one pair per sample. It is *locked*
-while it does so. It enters lock as follows. Out of reset, or after losing
-lock, it discards words from each FIFO until the head of each holds a word
-with the turn-start bit set, then pops that pair as sample 0 of a turn and is
-locked. The core's turn number T takes the turn field of that ADC A word, and
-the turn is called the relock turn R. Lock is lost when any of these happens:
+The core pops the two FIFOs in step, one pair per sample. Out of reset, or
+after losing lock, it discards words from each FIFO until the head of each
+holds a word with the turn-start bit set. It pops that pair (sample index 0)
+and then pops pairs in step without using them until the pair with sample
+index ``TURN_OFFSET``. There it is *locked*, and that pair is the first of the
+relock turn R, whose number is the turn field of its ADC A word. Lock is lost
+when any of these happens:
 
 - a popped pair has the turn-start bit in exactly one word
 - a popped word has its gap bit set
-- while locked, one FIFO is empty for 64 core cycles while the other holds
-  a word (a stopped or reset lane)
-- a reset of the core datapath
+- either FIFO stays empty for 64 core cycles (a stopped, reset or disabled
+  lane), which at the slowest sampling rate is 30 sample periods
+- a reset of the core datapath, or a change of the copied ``TURN_OFFSET``
+
+When lock is lost, the bucket being filled and any bucket not yet through
+the phase detector are dropped.
 
 The pairing of A and B samples can differ by one sample between starts,
 because the two DCOs have unrelated phase. The notch removes the resulting
@@ -264,8 +270,9 @@ integer and 12 fraction bits), and only the deviation enters the modes:
 - ``M(b) = M(b) + (d(b) << (12 - K))`` modulo 2^28, with K the interface's
   ``MEAN_SHIFT`` (0 to 12, reset value 10, a time constant of 1024 turns,
   far below the synchrotron frequency).
-- In the relock turn R, ``M(b) = phase(b) << 12`` and ``d(b) = 0``.
-- For a flagged bucket, ``d(b) = 0`` and M(b) is kept.
+- In the relock turn R, ``M(b) = phase(b) << 12`` and ``d(b) = 0``, flagged
+  or not.
+- For a flagged bucket in a later turn, ``d(b) = 0`` and M(b) is kept.
 
 Mode transform
 --------------
@@ -325,7 +332,8 @@ Correlation and LMS
 -------------------
 
 At the end of every turn T whose kick (computed from turn T-1, with
-``p_(T-1)``) was active and had ``CTRL.pilot`` set, for all m:
+``p_(T-1)``) was active and had ``CTRL.pilot`` set, both in the copy taken at
+the start of turn T, for all m:
 
 - ``CORR(m, q_(T-1)) += ((acc_T(m) conj(p_(T-1)(m))) >>> 14)``, part by
   part, each a wrapping 32-bit sum in the pilot RAM.
@@ -337,6 +345,15 @@ transfer estimate H (Q1.14, zero after relock):
   ``H = sat16(H + ((e conj(p_(T-1)(mu))) >>> (14 + MU_SHIFT)))``;
 - with ``CTRL.adaptive`` set, ``G(mu) = sat16(((-GAIN_SCALE) conj(H)) >>> 14)``,
   taking effect from the kick of turn T+2.
+
+``CTRL.lms``, ``CTRL.adaptive``, ``MU_SHIFT`` and ``GAIN_SCALE`` come from the
+copy taken at the start of turn T+1, as for the rest of the tail.
+
+Note that the correlation pairs the accumulators of turn T with the pilot
+of the kick that plays during turn T, so H is the beam's answer one turn
+later, turned back by one pilot step. Note also that ``4096 m^2`` is the same
+for modes m and 16-m, so the pilot of each such pair is a standing wave, and
+each estimate also holds the beam's answer to the mirror rotation.
 
 After a relock the LMS gains start as the ``GAIN`` registers.
 
@@ -360,9 +377,13 @@ A change of the copied ``TURN_OFFSET`` moves the turn boundaries, so the core
 then relocks.
 
 The tables (``FIR_TAP``, ``GAIN``, ``SHAPE``) are used as they stand when
-read. They act only on the kicks, never on the state, so a table write that
-lands during a turn's tail can change part of one kick turn, and every kick
-turn whose tail starts after the write uses the new values.
+read. They act only on the kicks, never on the state, so a write to one of
+them can change part of one kick turn. The older taps of turn T are summed
+during turn T, and the rest after it, so every kick turn computed from a turn
+that starts after the write uses the new values.
+
+If the lanes stop at the end of a turn, that turn's tail runs with the copy
+taken at its own start.
 
 Kick buffer and DAC lane
 ========================
@@ -377,13 +398,18 @@ cannot overtake it.
 The published-bucket count P is a 9-bit count, ``P = 16 (T+1) + n`` modulo
 512, where n is the number of published buckets of kick turn T+1. It
 crosses to the DAC lane in Gray code. Bucket j of the DAC lane's turn tau is
-covered when ``(P - (16 tau + j)) mod 512`` lies in 1..255.
+covered when ``(P - (16 tau + j)) mod 512`` lies in 1..255. The DAC lane also
+takes the turn field B = P[8:4] that it sees when the kick-valid flag rises,
+and a turn tau with ``(tau - B) mod 32`` above 15 counts as an invalid
+buffer. Without this, the reload of P at a relock would cover kick turn R,
+whose buffer still holds samples from before the relock.
 
 At each relock, and after any reset of the core datapath or the DAC lane,
-the kick buffer is invalidated: the core clears the kick-valid flag, waits
-for its acknowledgement from the DAC lane, loads P with ``16 (R+1)``, and sets
-the flag again two core cycles later. Without the flag every bucket counts
-as not covered.
+the kick buffer is invalidated: the core clears the kick-valid flag and
+waits for its acknowledgement from the DAC lane. After a relock it then
+loads P with ``16 (R+1)``. After a DAC lane reset alone P keeps counting,
+since it still matches the turns written. The core sets the flag again two
+core cycles later. Without the flag every bucket counts as not covered.
 
 The DAC lane numbers its turns tau by the ADC A turn counter. The first
 sample of kick turn tau leaves the DAC pins D ADCA_DCO periods after the
