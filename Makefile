@@ -1,0 +1,94 @@
+# Malachite-CBFB: synthesis and layout of cbfb_chip
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+DESIGN := cbfb_chip
+BUILD := build/$(DESIGN)
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+export BUILD_DIR := $(abspath $(BUILD))
+export NETLIST := $(abspath $(NETLIST))
+export SDC_FILE := $(abspath $(SDC))
+
+FLOW_COMMON := flow/common.tcl $(SDC)
+
+.PHONY: synth floorplan pdn place placed picture layout-ci eqcheck-placed check-floorplan check-floorplan-bad clean-layout
+
+# Synthesis
+RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/func.sdc
+	@mkdir -p $(BUILD)
+	$(SYNTH_RUN)
+
+# Layout stages
+# Each stage reads the database of the one before it and writes its own
+# database and DEF under $(BUILD).
+$(BUILD)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
+	@mkdir -p $(BUILD)
+	$(PNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb
+	$(PNR_RUN) -log $(BUILD)/scan_swap.log flow/scan_swap.tcl
+
+$(BUILD)/pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb
+	$(PNR_RUN) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+$(BUILD)/place.odb: flow/place.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb
+	$(PNR_RUN) -log $(BUILD)/place.log flow/place.tcl
+
+$(BUILD)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/place.odb
+	$(PNR_RUN) -log $(BUILD)/scan_stitch.log flow/scan_stitch.tcl
+
+$(BUILD)/placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/scan_stitch.odb
+	$(PNR_RUN) -log $(BUILD)/detail_place.log flow/detail_place.tcl
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+placed: $(BUILD)/placed.odb
+
+# Picture of the placed layout
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: flow/picture.tcl $(BUILD)/placed.odb
+	STAGE=placed MICRONS_PER_PIXEL=3 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Checks
+# layout-ci runs the flow through placement and fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply, and then on the floorplan and scan targets.
+layout-ci: $(BUILD)/placed.odb
+	$(PNR_RUN) -log $(BUILD)/place_checks.log flow/place_checks.tcl
+	$(MAKE) check-floorplan
+
+# The netlist of the placed design, scan chains included, against the RTL
+eqcheck-placed: $(BUILD)/placed.odb
+	$(EQCHECK_RUN) $(BUILD)/placed.v
+
+check-floorplan: $(BUILD)/placed.odb
+	$(PNR_RUN) -log $(BUILD)/floorplan_check.log checks/floorplan_check.tcl
+
+# The check must reject a layout that breaks its targets. The case moves a
+# macro into the keep-out, turns another and cuts a chain.
+check-floorplan-bad: $(BUILD)/placed.odb
+	if FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl \
+	    $(PNR_RUN) -log $(BUILD)/floorplan_check_bad.log checks/floorplan_check.tcl; then \
+	  echo "floorplan check passed a bad layout"; exit 1; \
+	fi
+	grep -q "floorplan check: .* faults" $(BUILD)/floorplan_check_bad.log
+
+clean-layout:
+	rm -f $(BUILD)/{floorplan,scan_swap,pdn,place,scan_stitch,placed}.{odb,def} \
+	  $(BUILD)/{floorplan,scan_swap,pdn,place,scan_stitch,detail_place,place_checks,picture}.log \
+	  $(BUILD)/{floorplan_check,floorplan_check_bad}.log \
+	  $(BUILD)/placed.{v,png} $(BUILD)/scan_chains.txt

@@ -1,0 +1,29 @@
+# Layout faults that the floorplan check must find
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *u_pilot_ram?u_macro $name]} {
+    $inst setPlacementStatus PLACED
+    set master [$inst getMaster]
+    $inst setLocation [expr {[$core xMax] - [$master getWidth]}] [expr {[$core yMax] - [$master getHeight]}]
+  }
+  if {[string match *u_hist_ram?u_macro $name]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Chain 0 loses its link after the scan_in pad.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pad_scan_in_0([./]|$)} [$inst getName]]} {
+    set net [[$inst findITerm p2c] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+      }
+    }
+  }
+}
