@@ -642,3 +642,80 @@ flop sits at the macro's pins, so the path from the clock edge to that flop
 takes 5.3 ns plus a short wire and the flop's setup, within 7.27 - 0.22
 (uncertainty) = 7.05 ns. This leaves about 1.3 ns, and no logic may stand
 between a macro output and its flop.
+
+Floorplan
+=========
+
+The die is square, 2720 um on a side. Two limits were weighed. The pad ring
+alone needs 22 slots of 80 um on its busiest edge (east: 15 DAC pads, the
+core supply pair and the five slots beside the keep-out), which with two
+180 um corners and the kit's 70 um bond pad and 70 um seal-ring margin on
+each side gives 2400 um. The synthesized netlist, however, holds about
+1.16 mm2 of standard cells once the flops are counted as scan flops, and
+with 20% for the clock trees and repair and 0.49 mm2 of SRAMs it needs
+3.1 mm2 of core outside the keep-out at 53% utilization. A side of 26 slots
+gives 3.86 mm2 of core outside the keep-out, a starting utilization of
+48.9% (25 slots would give 53.05%), so utilization sets the die.
+
+Pad order
+---------
+
+North and south edges run from west to east, east and west edges from
+south to north. Every I/O supply pad has a filler on both sides, because the
+kit's supply pads break contact and TopVia2 spacing rules where they abut
+other pads. The five slots beside the keep-out on the north and east edges
+hold only I/O supply pads, since a core supply there would need a wire
+across the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - West
+     - VSS, VDD, ``adca_or``, ``adca_data[0]`` to ``[6]``, ``adca_dco``,
+       ``adca_data[7]`` to ``[13]``, then two I/O supply pairs
+   * - South
+     - VDD, VSS, ``adcb_or``, ``adcb_data[0]`` to ``[6]``, ``adcb_dco``,
+       ``adcb_data[7]`` to ``[13]``, ``core_clk``, ``rst_n``, then one I/O
+       supply pair
+   * - East
+     - VSS, VDD, ``dac_data[0]`` to ``[6]``, ``dac_clk``, ``dac_data[7]`` to
+       ``[13]``, then two I/O supply pairs beside the keep-out
+   * - North
+     - ``scan_in[0]``, ``scan_in[1]``, ``scan_mode``, ``scan_en``,
+       ``scan_out[0]``, ``scan_out[1]``, ``ctl_data[0]``, ``ctl_data[1]``,
+       ``ctl_clk``, ``ctl_data[2]``, ``ctl_data[3]``, ``sts_data[0]``,
+       ``sts_data[1]``, ``sts_clk``, ``sts_data[2]``, ``sts_data[3]``, then two
+       I/O supply pairs beside the keep-out
+
+Each lane stands together with its clock in the middle, so that its spread
+and skew stay small. Core supply pairs stand on the west, south and east
+edges.
+
+Macros and keep-out
+-------------------
+
+The keep-out is a 400 um square whose north-east corner is the inner
+north-east corner of the pad ring. The core is an L shape around it, with no
+rows in it, a placement blockage and routing blockages on Metal1 to
+TopMetal1. Each SRAM pair faces its pins (bottom edge, Metal2) into a
+160 um channel that holds its logic: the upper macro stands R0 and the lower
+one is mirrored (MX). Model and pilot RAMs sit in the north-west,
+accumulator and history RAMs in the centre-west, and the kick RAMs in the
+east, centred on the DAC pads. A 140 um column along the west edge is kept
+for the ADC A lane and a 100 um column along the east edge for the DAC
+launch flops. The ADC capture flops, the control capture flops, the DAC and
+status launch flops and the forwarding inverters are placed beside their
+pads before global placement.
+
+Power grid
+----------
+
+The core ring and straps use TopMetal1 and TopMetal2, fed only from the
+core supply pads. The kit's technology LEF makes TopMetal1 vertical and
+TopMetal2 horizontal, and the grid follows it. TopMetal1 straps are 4 um on
+a 120 um pitch and TopMetal2 straps 10 um on a 120 um pitch. Metal5 straps
+(3 um on a 20 um pitch) cross each SRAM's Metal4 supply pins, and Metal1
+follows the rows. Signals route on Metal1 to TopMetal1; TopMetal2 carries
+supply only, and its straps may cross the keep-out.
