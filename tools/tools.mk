@@ -1,0 +1,18 @@
+# Tool commands for the Makefile and the flow scripts, run from the repository root
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_NETLIST = build/cbfb_chip/synth.v
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Place and route, and timing sessions on its databases (OpenROAD commands)
+PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+STA_RUN = $(PNR_RUN)
+
+# Simulation
+SIM_RUN = poppy sim --threads $(THREADS)
+SIM_VERILATE = poppy verilate
+
+# Equivalence of a netlist with the RTL
+EQCHECK_RUN = tools/eqcheck.sh
