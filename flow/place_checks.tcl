@@ -22,13 +22,28 @@ set faults {}
 foreach query $unmatched {
   lappend faults "constraint matches nothing: $query"
 }
+# A forwarded clock's own output port carries the clock, not data, so it is
+# no endpoint to constrain.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set report $build_dir/unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $report
 set channel [open $report]
-set text [string trim [read $channel]]
+set loose {}
+foreach line [split [read $channel] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name] || $name in $clock_ports} {
+    continue
+  }
+  lappend loose $name
+}
 close $channel
-if {$text ne ""} {
-  lappend faults "unconstrained endpoints, see $report"
+if {[llength $loose] > 0} {
+  lappend faults "[llength $loose] unconstrained endpoints ([lrange $loose 0 4]), see $report"
 }
 
 # Macros
