@@ -427,7 +427,11 @@ The DAC offset is set in core cycles (``DAC_OFFSET``), because the
 pickup-to-kicker budget is a time. Every turn the core measures the turn
 length L in core cycles (between the pops of two turn-start pairs) and
 computes ``D = min(255, max(8, floor(DAC_OFFSET 256 / L)))``. S, 9 bits, crosses by
-handshake and takes effect at the DAC lane's next turn boundary. Before the
+handshake. The DAC lane takes a new S when it reads sample 255 of a kick
+turn, and applies it from the next kick turn on. A smaller S places that
+next kick turn d samples earlier, so its first d samples, whose slots have
+passed, are not sent. A larger S leaves a gap of zero samples, which are
+not counted as underruns. Before the
 first measured turn after a relock, L is taken as 352. The latency is then D
 sample periods, which is at most ``DAC_OFFSET`` core cycles.
 
