@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include checks/checks.mk
 
 DESIGN := cbfb_chip
 BUILD := build/$(DESIGN)
@@ -92,3 +93,30 @@ clean-layout:
 	  $(BUILD)/{floorplan,scan_swap,pdn,place,scan_stitch,detail_place,place_checks,picture}.log \
 	  $(BUILD)/{floorplan_check,floorplan_check_bad}.log \
 	  $(BUILD)/placed.{v,png} $(BUILD)/scan_chains.txt
+
+# Continuous integration
+# Each step runs even if an earlier one failed, and the last line counts
+# them. Sign-off gets a folder of its own for each part it runs.
+CI_STEPS := ci-function ci-model layout-ci check-floorplan-bad eqcheck-placed ci-early
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: ci ci-function ci-model ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+
+ci-model:
+	python3 -m unittest discover -s model -t .
+
+ci-early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early
