@@ -479,10 +479,20 @@ transform terms, the older taps, the pilot and the LMS.
      -
      - 555
 
-At 2, 3 and 4 lanes the scheduler is busy about 278, 185 and 139 cycles a
-turn, against 352 at 100 MHz sampling and 550 at 64 MHz. The accumulator RAM
-takes one read-modify-write per cycle, so the mode transform uses 16 of the
-22 core cycles between bunches at 100 MHz.
+At 2, 3 and 4 lanes this is about 278, 185 and 139 cycles of work a turn,
+against 352 core cycles at 100 MHz sampling and 550 at 64 MHz. The busy
+count is higher than the work alone, because the older taps take at most
+one history read a cycle and the bunches arrive spread over the turn. A
+unit-level run with all 16 taps set was busy 335 cycles at 2 lanes and 313
+at 3 or 4 (estimate, from a testbench of the chain alone). The accumulator
+RAM takes one read-modify-write per cycle, so the mode transform uses 16 of
+the 22 core cycles between bunches at 100 MHz.
+
+``NUM_LANES`` is 2. Synthesis at 3 lanes gave 72,217 cells and at 2 lanes
+63,517 (runs: Size and lanes), and 2 is the count nearest the planned
+31,000 that still meets the turn and the latency: the tail then streams two
+modes every three cycles, and bucket 0's first sample is written 36 core
+cycles after bunch 15's deviation, against 28 at 3 lanes.
 
 Latency
 =======
@@ -650,16 +660,19 @@ between a macro output and its flop.
 Floorplan
 =========
 
-The die is square, 2720 um on a side. Two limits were weighed. The pad ring
+The die is square, 2720 um on a side. Three limits were weighed. The pad ring
 alone needs 22 slots of 80 um on its busiest edge (east: 15 DAC pads, the
 core supply pair and the five slots beside the keep-out), which with two
 180 um corners and the kit's 70 um bond pad and 70 um seal-ring margin on
 each side gives 2400 um. The synthesized netlist, however, holds about
-1.16 mm2 of standard cells once the flops are counted as scan flops, and
+1.08 mm2 of standard cells once the flops are counted as scan flops, and
 with 20% for the clock trees and repair and 0.49 mm2 of SRAMs it needs
-3.1 mm2 of core outside the keep-out at 53% utilization. A side of 26 slots
-gives 3.86 mm2 of core outside the keep-out, a starting utilization of
-48.9% (25 slots would give 53.05%), so utilization sets the die.
+3.4 mm2 of core outside the keep-out at 53% utilization. A side of 25 slots
+would give 3.53 mm2, but the west edge needs 26 slots for its ADC lane, its
+core supply pair and two I/O supply pairs with their fillers. At 26 slots
+the core outside the keep-out is 3.86 mm2, a starting utilization of 46.3%,
+so the die is set by the cells and the west edge together, not by the east
+edge's pads.
 
 Pad order
 ---------
