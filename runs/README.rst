@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a
+record of its own. Figures are at the slow corner (1.08 V, 125 C) unless a
+column says otherwise. Placed timing uses placement parasitics and ideal
+clocks, so it is an estimate of the routed result. The commit is the one
+the run was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 1
+     - 53c7757
+     - synthesis, NUM_LANES 3
+     - -1.95 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,217
+     - size_and_lanes.rst
+   * - 2
+     - 53c7757
+     - detailed placement, NUM_LANES 3
+     - -0.21
+     - -4.73
+     - -0.58 (before the tree)
+     - none seen
+     - n/a
+     - 72,217
+     - size_and_lanes.rst
+   * - 3
+     - 916575f
+     - detailed placement, NUM_LANES 2
+     - +0.19
+     - 0.00
+     - -0.61 (before the tree)
+     - none seen
+     - n/a
+     - 63,517
+     - size_and_lanes.rst
