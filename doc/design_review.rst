@@ -23,56 +23,56 @@ the cases C1 to C6.
      - serious
      - The inverse transform takes G(m) y(m) + p(m). The lane budget counts
        the pilot.
-     - @R1
+     - bench run ``lms`` (LMS_H of mode 12 within 12 LSB of the plant); kicks with the pilot checked exactly in ``workload``
    * - R2
      - The writer and the DAC choose buffers from unrelated turn counts, so
        every kick can be a turn late with no underrun counted.
      - serious
      - Buffers are chosen by the parity of the ADC A turn, and the
        published-bucket count carries the turn.
-     - @R2
+     - bench runs ``chip_resets`` (release in random order against CORE and ADCA_DCO) and ``soft_resets``; the turn and latency of every kick turn are checked
    * - R3
      - An equality test on pointers lets the DAC play a word two turns old,
        and lets the ports meet on one word.
      - serious
      - A bucket is played only when the published count covers it, else 16
        zeros and one underrun. Any reset invalidates both buffers.
-     - @R3
+     - bench run ``underrun`` (exact or all-zero buckets, counted); the turn after each relock must be all zero in ``soft_resets`` and ``dco_stop``
    * - R4
      - A lane reset drops samples that the core does not count, so every
        later bucket straddles two bunches.
      - serious
      - Each DCO domain keeps a sample counter reset only by ``rst_n`` and
        marks turn starts in the FIFO words. The core relocks to them.
-     - @R4
+     - bench run ``soft_resets`` (ADC A and ADC B lane resets in mid-traffic) and ``dco_stop``
    * - R5
      - A DAC offset in samples cannot meet 64 core cycles at both ends of the
        ramp.
      - serious
      - The offset is set in core cycles and converted each turn from the
        measured turn length.
-     - @R5
+     - bench runs ``workload`` at 100 MHz, ``low_rate`` at 64 MHz and ``ramp``, each at a DAC offset of 64
    * - R6
      - The latency was counted over a shorter span than the requirement's,
        leaving out the ADC FIFO and the DAC-side stages.
      - serious
      - The span runs from the ADC A pins to the DAC pins, and the bench
        measures it there.
-     - @R6
+     - ``FIGURE kick_latency_cycles`` measured at the pins in ``workload`` and ``low_rate``
    * - R7
      - Multi-bit DAC-lane settings and counters crossed bit by bit and could
        be seen one increment apart.
      - serious
      - Hold-and-acknowledge handshakes for settings and counters, taking
        effect at the lane's turn boundary.
-     - @R7
+     - bench runs ``settings`` (DAC offset changed every turn, counters read while counting) and ``underrun``; sign-off crossing check
    * - R8
      - Back-to-back reads overflow the response FIFO, since the status lane
        carries half the control rate and has no back-pressure.
      - serious
      - One read outstanding; a read while one is pending is dropped and
        counted.
-     - @R8
+     - bench run ``packets`` (back-to-back reads at every gap, a burst of 16, READ_DROPS exact)
    * - R9
      - A falling-edge capture flop behind a rising-edge one in a chain
        shifts no bit of its own, so the flush fails.
@@ -113,7 +113,7 @@ the cases C1 to C6.
        and 16-m cannot both be turned by one phase.
      - serious
      - Complex FIR taps, so that a filter can pass one synchrotron sideband.
-     - @C1
+     - the complex_gain case, checked exactly in the bench runs ``dco_stop`` and ``underrun``
    * - C2
      - After a reset of the core alone its turn number no longer matches the
        DAC lane's, and with a one-bit tag half of all resets play a stale
@@ -121,31 +121,60 @@ the cases C1 to C6.
      - serious
      - ADC A words carry five bits of the ADC A turn, which the core loads at
        every relock.
-     - @C2
+     - bench run ``soft_resets``: core resets alone in mid-traffic, with the relock turn and every later kick turn checked
    * - C3
      - A DCO that stops loses its sample counter's place against the running
        lane, and the lanes never relock.
      - serious
      - Not fixed. The counter reload from the running lane is not built.
-     - listed as open
+     - a bench run that stops ADCB_DCO for 100 periods, listed as a miss
    * - C4
      - A bunch near 180 degrees wraps between +179 and -179 degrees, and the
        358-degree steps pass the notch as a false kick.
      - serious
      - A tracked mean phase per bunch is subtracted modulo 360 degrees before
        the mode transform.
-     - @C4
+     - the phase_wrap case, checked exactly in ``soft_resets`` and ``packets``
    * - C5
      - Waiting for a whole written bucket adds 15 cycles and takes the
        latency over 64.
      - serious
      - A bucket is published at its first sample and written in 16
        consecutive cycles. The DCO stages are budgeted at 64 MHz apart.
-     - @C5
+     - the latency at the pins at 64 and 100 MHz in ``low_rate`` and ``workload``
    * - C6
      - A read of a counter in a stopped DCO domain stays pending, and every
        later read is dropped.
      - serious
      - Such a read ends after 1024 core cycles with a time-out result. The
        late acknowledgement is discarded.
-     - @C6
+     - bench run ``dco_stop``: reads of the stopped domain end with result 0x01 while other reads are answered
+
+Weaknesses found since
+======================
+
+These were found while building the design and its tests, and are listed
+so that they are not lost. None has a fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Case
+     - Status
+   * - W1
+     - The pilot's phase term ``4096 m^2`` is the same for modes m and 16-m,
+       so each pair's pilot is a standing wave and an estimate also holds
+       the beam's answer to the mirror rotation. With a plain resonator
+       plant the estimate missed by 6 to 35%.
+     - open; the R1 case uses a plant with a zero at the mirror frequency
+   * - W2
+     - During a ramp the DAC start comes from the previous turn's length, so
+       a rising rate pushed the latency to 64.7 core cycles in the bench's
+       ramp, which changes the rate far faster than a real ramp.
+     - open, listed as a miss
+   * - W3
+     - A ``LANE_ENABLE`` write in mid-turn took effect one turn later than
+       expected at 100 MHz in one bench probe. The cause is not known.
+     - open; the bench forces relocks with a core soft reset instead
