@@ -1,30 +1,29 @@
 #!/bin/bash
-# Proves a netlist of cbfb_chip equal to the RTL
+# Proves a netlist of cbfb_chip equal to the RTL while scan shift is off
 set -euo pipefail
 
 netlist=$(readlink -f "${1:-build/cbfb_chip/synth.v}")
 threads=${THREADS:-4}
-budget=${EQCHECK_BUDGET_S:-3600}
-stages=$(readlink -f build/cbfb_chip/synth/stages)
+budget=${EQCHECK_BUDGET_S:-600}
 
 kit=$(readlink -f "$PDK_ROOT")/ihp-sg13g2/libs.ref
-libraries=(
-    "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-    "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+cells="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+pads="$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+memories=(
     "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
 )
 
-# The checker refuses links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one level below.
-work=$(readlink -f build)/cbfb_chip/eqcheck
+# The checker refuses links and inputs in its own folder, so each netlist
+# gets a real folder of its own with the inputs one level below.
+work=$(readlink -f build)/cbfb_chip/eqcheck/$(basename "$netlist" .v)
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# Reference without the scan outputs, which the RTL ties low. Every pad stays,
-# as synthesis keeps the instantiated kit cells.
-gatesyn ref --top cbfb_chip ${libraries[@]/#/--lib } --remove-port scan_out --all-boxes \
+# Reference without the scan outputs, with every pad kept as in the netlist
+gatesyn ref --top cbfb_chip --lib "$cells" --lib "$pads" ${memories[@]/#/--lib } \
+    --remove-port scan_out --all-boxes --threads "$threads" \
     --findings "$work/in/reference.found" -o "$work/in/reference.v" -f rtl/files.f
 
 # Netlist copy without the scan outputs
@@ -40,15 +39,37 @@ if count != 1:
 open(sys.argv[2], "w").write(text)
 PYTHON
 
-cp -r "$stages" "$work/in/stages"
+# Pad models
+# The checker reads a pad from the Liberty as a black box, so a constant on
+# scan_en would stop at its pad and leave every scan enable free. Both designs
+# get these models instead, which pass the signal through as the Liberty
+# functions do (p2c = pad, pad = c2p). The supply pads stay empty boxes.
+cat > "$work/in/pads.v" <<'VERILOG'
+module sg13g2_IOPadIn (input pad, output p2c);
+  assign p2c = pad;
+endmodule
 
-# An x in the reference may be any value where synthesis found undefined logic
+module sg13g2_IOPadOut30mA (input c2p, output pad);
+  assign pad = c2p;
+endmodule
+
+(* blackbox *) module sg13g2_IOPadVdd ();
+endmodule
+
+(* blackbox *) module sg13g2_IOPadVss ();
+endmodule
+
+(* blackbox *) module sg13g2_IOPadIOVdd ();
+endmodule
+
+(* blackbox *) module sg13g2_IOPadIOVss ();
+endmodule
+VERILOG
+
+# An x in the reference is held to one value, the stricter reading
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/reference.found"; then
-    golden_x=dont_care
-fi
 
-liberty=$(printf "'%s', " "${libraries[@]}")
+liberty=$(printf "'%s', " "$cells" "${memories[@]}")
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
     tools/eqcheck.yaml.in > "$work/job.yaml"
