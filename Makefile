@@ -57,6 +57,9 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 placed: $(BUILD)/placed.odb
 
+# Clock trees, routing, fill, GDS and ECO
+include flow/back_end.mk
+
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
 

@@ -1,0 +1,72 @@
+# Clock tree, routing, fill, GDS and ECO of cbfb_chip
+# Included by the Makefile after tools/tools.mk, with its DESIGN, BUILD and
+# FLOW_COMMON. Each stage reads the database of the one before it and writes
+# its own database and DEF under $(BUILD).
+
+BACK_END_COMMON := flow/back_end.tcl $(FLOW_COMMON)
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+# Tree settings of the place-and-route tool, if tools/ gives any
+export CTS_ARGS
+
+.PHONY: cts route finish gds back-end clock-report eco eco-gds clean-back-end
+
+# The back-end stages run on 8 threads. The setting is private so that a
+# rebuild of the placed design keeps its own.
+BACK_END_TARGETS := $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb $(BUILD)/final.def \
+  $(BUILD)/eco.odb $(BUILD)/eco.def \
+  $(BUILD)/final_clocks_slow.rpt $(BUILD)/final_clocks_fast.rpt
+$(BACK_END_TARGETS): private THREADS = 8
+
+# Clock trees and setup repair at the slow corner, then hold repair at both
+# corners in scan shift and in functional mode
+$(BUILD)/cts.odb: flow/cts.tcl flow/hold.tcl $(BACK_END_COMMON) constraints/shift.sdc $(BUILD)/placed.odb
+	$(PNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl
+	STAGE=cts SDC_FILE=$(abspath constraints/shift.sdc) $(PNR_RUN) -log $(BUILD)/cts_hold_shift.log flow/hold.tcl
+	STAGE=cts $(PNR_RUN) -log $(BUILD)/cts_hold_func.log flow/hold.tcl
+
+# Global route, repair, antennas, detailed route
+$(BUILD)/route.odb: flow/route.tcl $(BACK_END_COMMON) $(BUILD)/cts.odb
+	$(PNR_RUN) -log $(BUILD)/route.log flow/route.tcl
+
+# Fill cells, checks, and the database, DEF, netlist and SPEF for sign-off
+$(BUILD)/final.odb $(BUILD)/final.def &: flow/finish.tcl $(BACK_END_COMMON) $(BUILD)/route.odb
+	$(PNR_RUN) -log $(BUILD)/finish.log flow/finish.tcl
+
+# GDS: cell layouts with Activ, GatPoly and metal fill, then the kit's seal
+# ring and its TopMetal fill. The kit's Activ fill is left out, since it
+# covers cells, and its metal fill, which is too sparse in the core.
+die_size = $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$$(2) / units; exit}' $(1))
+
+$(BUILD)/%.gds: flow/gds.py $(BUILD)/%.def
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$*.def --output $(BUILD)/$*_cells.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/$*_cells.gds \
+	  -rd output=$(BUILD)/$*_sealed.gds \
+	  -rd width=$(call die_size,$(BUILD)/$*.def,7) -rd height=$(call die_size,$(BUILD)/$*.def,8)
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$@ $(BUILD)/$*_sealed.gds
+	rm -f $(BUILD)/$*_cells.gds $(BUILD)/$*_sealed.gds
+
+# Insertion, skew and lane skew at each corner
+$(BUILD)/final_clocks_%.rpt: flow/clock_report.tcl $(FLOW_COMMON) $(BUILD)/final.odb
+	CORNER=$* STAGE=final $(PNR_RUN) -log $(BUILD)/final_clocks_$*.log flow/clock_report.tcl
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+clock-report: $(BUILD)/final_clocks_slow.rpt $(BUILD)/final_clocks_fast.rpt
+back-end: gds clock-report
+
+# ECO on the routed database: incremental repair and routing
+$(BUILD)/eco.odb $(BUILD)/eco.def &: flow/eco.tcl $(BACK_END_COMMON) $(BUILD)/final.odb
+	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl
+
+eco: $(BUILD)/eco.odb
+eco-gds: $(BUILD)/eco.gds
+
+clean-back-end:
+	rm -f $(BUILD)/{cts,route,final,eco}.{odb,def} $(BUILD)/{final,eco}.{gds,v,spef} \
+	  $(BUILD)/{cts,cts_hold_shift,cts_hold_func,route,finish,eco,final_clocks_slow,final_clocks_fast}.log \
+	  $(BUILD)/*_timing.rpt $(BUILD)/final_clocks_*.rpt $(BUILD)/cts_tree.rpt \
+	  $(BUILD)/route_{congestion,drc,antennas}.rpt $(BUILD)/final_{drc,antennas}.rpt
