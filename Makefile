@@ -30,6 +30,9 @@ $(SYNTH_NETLIST): tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/func.sdc
 	@mkdir -p $(BUILD)
 	$(SYNTH_RUN)
 
+# The layout reads the netlist by its absolute path
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
+
 # Layout stages
 # Each stage reads the database of the one before it and writes its own
 # database and DEF under $(BUILD).
