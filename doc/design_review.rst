@@ -23,7 +23,7 @@ the cases C1 to C6.
      - serious
      - The inverse transform takes G(m) y(m) + p(m). The lane budget counts
        the pilot.
-     - bench run ``lms`` (LMS_H of mode 12 within 12 LSB of the plant); kicks with the pilot checked exactly in ``workload``
+     - bench run ``cases`` (LMS_H of mode 12 within 12 LSB of the plant); kicks with the pilot checked exactly in ``workload``
    * - R2
      - The writer and the DAC choose buffers from unrelated turn counts, so
        every kick can be a turn late with no underrun counted.
@@ -37,7 +37,7 @@ the cases C1 to C6.
      - serious
      - A bucket is played only when the published count covers it, else 16
        zeros and one underrun. Any reset invalidates both buffers.
-     - bench run ``underrun`` (exact or all-zero buckets, counted); the turn after each relock must be all zero in ``soft_resets`` and ``dco_stop``
+     - bench run ``underrun`` (exact or all-zero buckets, counted); the turn after each relock must be all zero in ``soft_resets`` and ``dco_stop``; ``lane_off`` (a miss, W4)
    * - R4
      - A lane reset drops samples that the core does not count, so every
        later bucket straddles two bunches.
@@ -127,7 +127,7 @@ the cases C1 to C6.
        lane, and the lanes never relock.
      - serious
      - Not fixed. The counter reload from the running lane is not built.
-     - a bench run that stops ADCB_DCO for 100 periods, listed as a miss
+     - bench run ``dco_slip`` (ADCB_DCO stopped for 100 periods), which fails and is listed as a miss
    * - C4
      - A bunch near 180 degrees wraps between +179 and -179 degrees, and the
        358-degree steps pass the notch as a false kick.
@@ -171,10 +171,16 @@ so that they are not lost. None has a fix yet.
      - open; the R1 case uses a plant with a zero at the mirror frequency
    * - W2
      - During a ramp the DAC start comes from the previous turn's length, so
-       a rising rate pushed the latency to 64.7 core cycles in the bench's
-       ramp, which changes the rate far faster than a real ramp.
+       a falling rate pushed the latency to 64.72 core cycles in the bench's
+       ramp (figure ``bench_ramp_kick_latency_cycles``), which changes the
+       rate far faster than a real ramp.
      - open, listed as a miss
    * - W3
      - A ``LANE_ENABLE`` write in mid-turn took effect one turn later than
        expected at 100 MHz in one bench probe. The cause is not known.
      - open; the bench forces relocks with a core soft reset instead
+   * - W4
+     - Lock loss does not invalidate the kick buffer. While the core stays
+       unlocked the published count stands still, and 16 turns later the
+       9-bit coverage window wraps, so the DAC plays old buffers again.
+     - open, bench run ``lane_off`` fails and is listed as a miss
