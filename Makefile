@@ -126,3 +126,14 @@ ci-model:
 
 ci-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early
+
+# Sign-off
+# Rebuilds what is missing from synthesis to the ECO's GDS, runs the sign-off
+# command on it, then the project's own checks on the same layout.
+.PHONY: signoff
+
+signoff: $(BUILD)/eco.gds $(BUILD)/eco.def
+	result=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || result=1; \
+	$(MAKE) checks FINAL_NETLIST=$(BUILD)/eco.v LAYOUT=$(BUILD)/eco.def || result=1; \
+	exit $$result

@@ -51,3 +51,23 @@ the run was made from.
      - n/a
      - 63,517
      - size_and_lanes.rst
+   * - 4
+     - 4261522
+     - routed, filled, GDS; sign-off pass1 without the function group
+     - +0.28 (flow), slow
+     - 0.00
+     - -0.0096 (sign-off, fast)
+     - 0
+     - 0 router; 12 DRC deck items (fill)
+     - 63,517 (synthesis)
+     - routed_first_pass.rst
+   * - 5
+     - 4261522
+     - ECO on the routed database (719 hold buffers)
+     - +0.20 (flow), slow
+     - 0.00
+     - +0.098 (flow), fast
+     - 0
+     - 0 router
+     - n/a
+     - routed_first_pass.rst

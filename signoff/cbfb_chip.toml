@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/cbfb_chip/synth.v"
-def = "build/cbfb_chip/final.def"
-gds = "build/cbfb_chip/final.gds"
+def = "build/cbfb_chip/eco.def"
+gds = "build/cbfb_chip/eco.gds"
 
 # the kit's cells with its pads and bond pads
 [platform]
@@ -43,12 +43,17 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [[timing.offset]]
-name = ["u_core.u_dac_lane.dac_data", "u_core.u_dac_lane.u_dac_clock.u_cell"]
-reason = "the DAC launch flops and the dac_clk inverter sit on the east branch of ADCA_DCO beside the DAC pads, about 1 ns after the ADC A capture flops on the short west branch; the DAC window is met between the data and dac_clk pads, which share that leaf"
+name = ["u_core.u_dac_lane.dac_data*"]
+reason = "the DAC launch flops sit on the east branch of ADCA_DCO beside the DAC pads, about 1 ns after the ADC A capture flops on the short west branch, and the dac_clk inverter shares their leaf; the DAC window is met between the data and dac_clk pads"
 
 [[timing.macro_pin]]
 name = ["u_pad_dac_clk.u_io/pad", "u_pad_dac_data_*.u_io/pad", "u_pad_sts_clk.u_io/pad", "u_pad_sts_data_*.u_io/pad", "u_pad_scan_out_*.u_io/pad"]
 reason = "the board's 8 pF lies above the output pad's 2.6 pF Liberty limit but inside its delay tables, which reach 30 pF"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the scan chains where a chain passes from one clock tree to another; they are transparent only in shift"
 
 [[inserted]]
 hold = { scan_en = 0 }

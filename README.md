@@ -11,24 +11,28 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The design is **not signed off**. The layout reaches detailed placement on
-the designed floorplan; clock trees, routing and the GDS are not yet built,
-so the sign-off checks that need a routed layout have not been run.
+The design is **not signed off**. It is routed, filled and streamed to GDS
+on the designed floorplan, and sign-off has run on that layout without its
+function group. What still fails is listed in `signoff/pending` and
+`tb/pending`; the largest open items are the metal fill, two bench runs
+that show design faults (a DCO stopped for a count of samples that is not a
+whole number of turns, and stale kicks after a long loss of lock) and the
+mutant bar.
 
 ## Targets and results
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Update cycles per turn at 100 MHz sampling | at most 352 | 237 (bench, workload) | bench at NUM_LANES 2, run 3 of runs/ |
-| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz, 63 at 64 MHz, up to 64.7 during the ramp (not met) | bench, runs workload, low_rate and ramp |
-| CORE setup at the slow corner, placed | no negative slack | +0.19 ns (estimate: placement parasitics, ideal clocks) | run 3 |
-| Hold at the slow and fast corners | no negative slack | not measured (no clock tree yet) | |
-| ADC lane spread per transition | within 0.6 ns | not measured on a routed layout | |
-| Output skew at the pads | within 0.8 ns | not measured on a routed layout | |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | not measured (no clock tree yet) | |
-| Static IR drop per rail | within 3% | not measured | |
+| Update cycles per turn at 100 MHz sampling | at most 352 | 237 | bench, workload (3923441) |
+| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz, 63 at 64 MHz; 64.72 during the bench's ramp (not met) | bench, workload, low_rate, ramp (3923441) |
+| Setup, slow corner, both modes | no negative slack | met in sign-off pass1; +0.20 ns after the ECO (flow's own timing) | runs 4 and 5 (4261522) |
+| Hold, slow and fast corners | no negative slack | -0.0096 ns at the fast corner in pass1; +0.098 ns after the ECO (flow's own timing) | runs 4 and 5 (4261522) |
+| ADC lane spread per transition | within 0.6 ns | capture flops 0.005 ns apart in clock arrival; the per-transition spread check has not run on the final layout | run 4 (4261522) |
+| Output skew at the pads | within 0.8 ns | DAC -0.12 to +0.24 ns, status -0.11 to +0.27 ns (slow corner) | run 4 (4261522) |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.14 ns and 0.35 ns (slow), 0.94 ns and 0.15 ns (fast) | run 4 (4261522) |
+| Static IR drop per rail | within 3% | passed in sign-off pass1 | run 4 (4261522) |
 | Cells | planned 31,000, ceiling 62,000 | 63,517 after synthesis | run 3 |
 | Starting utilization | 53% | 42.0% placed on a 2720 um die | run 3 |
 
@@ -49,9 +53,10 @@ result. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage of the lock and design through sign-off, the model's tests, the flow through placement with its checks, the equivalence check and the early sign-off run |
+| `make ci` | the test command: the lock, design and bench checks of sign-off, the model's tests, the flow through placement with its checks, the equivalence check of the placed netlist and the early sign-off run |
 | `make synth` | synthesis, with a cell count by unit |
 | `make placed` | floorplan, scan swap, grid, placement, scan stitching, detailed placement |
+| `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the ECO stage |
 | `make checks` | the reset, scan flush and flat timing checks |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`.
