@@ -63,10 +63,10 @@ the run was made from.
      - routed_first_pass.rst
    * - 5
      - 4261522
-     - ECO on the routed database (719 hold buffers)
-     - +0.20 (flow), slow
+     - ECO on the routed database (719 hold buffers); sign-off pass2 without the function group and decks
+     - +0.164 (sign-off)
      - 0.00
-     - +0.098 (flow), fast
+     - +0.025 (sign-off)
      - 0
      - 0 router
      - n/a

@@ -79,4 +79,36 @@ Causes and fixes:
   on Metal1 to Metal4, and fill shapes off the 5 nm grid from the kit's fill
   script on this die. An own fill in tiles is the next step.
 
-LVS was still running when this record was written.
+LVS passed in pass1 (25 of 25 items), with the kit's SRAMs, pads and bond
+pads as black boxes.
+
+Sign-off then ran again on the ECO's layout (pass2, every group but function
+and decks). Structure, clocks and slack passed in both modes at every
+corner, with the worst setup slack at 0.164 ns and the worst hold slack at
+0.025 ns, and IR drop passed. Two new faults came with the ECO::
+
+  FAIL  electrical   17 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_kick_ram1.u_macro/A_DIN[1] 0.6562 ns (at most 0.5952)
+  FAIL  routing      5 of 6 items passed
+          fail top_layer: 65 nets above TopMetal1 (the bond-pad nets, as in pass1)
+
+The slew miss is on the write data that both kick RAMs share, where the
+hold repair put a small buffer in front of two macro pins; the next ECO
+round must size it. Goals and the record could not be judged in a run
+without the bench.
+
+.. list-table:: Figures of pass2
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack
+     - 0.164 ns
+   * - hold slack
+     - 0.025 ns
+   * - power (workload of the bench, typical corner)
+     - 102 mW
+   * - cell area
+     - 1.18 mm2
+   * - wire length
+     - 3.93 m

@@ -27,12 +27,12 @@ mutant bar.
 |---|---|---|---|
 | Update cycles per turn at 100 MHz sampling | at most 352 | 237 | bench, workload (3923441) |
 | Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz, 63 at 64 MHz; 64.72 during the bench's ramp (not met) | bench, workload, low_rate, ramp (3923441) |
-| Setup, slow corner, both modes | no negative slack | met in sign-off pass1; +0.20 ns after the ECO (flow's own timing) | runs 4 and 5 (4261522) |
-| Hold, slow and fast corners | no negative slack | -0.0096 ns at the fast corner in pass1; +0.098 ns after the ECO (flow's own timing) | runs 4 and 5 (4261522) |
+| Setup, slow corner, both modes | no negative slack | +0.164 ns (sign-off pass2, on the ECO's layout) | run 5 (4261522) |
+| Hold, slow and fast corners | no negative slack | +0.025 ns (sign-off pass2); -0.0096 ns before the ECO | runs 4 and 5 (4261522) |
 | ADC lane spread per transition | within 0.6 ns | capture flops 0.005 ns apart in clock arrival; the per-transition spread check has not run on the final layout | run 4 (4261522) |
 | Output skew at the pads | within 0.8 ns | DAC -0.12 to +0.24 ns, status -0.11 to +0.27 ns (slow corner) | run 4 (4261522) |
 | CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.14 ns and 0.35 ns (slow), 0.94 ns and 0.15 ns (fast) | run 4 (4261522) |
-| Static IR drop per rail | within 3% | passed in sign-off pass1 | run 4 (4261522) |
+| Static IR drop per rail | within 3% | passed in sign-off pass1 and pass2 | runs 4 and 5 (4261522) |
 | Cells | planned 31,000, ceiling 62,000 | 63,517 after synthesis | run 3 |
 | Starting utilization | 53% | 42.0% placed on a 2720 um die | run 3 |
 
