@@ -63,5 +63,11 @@ result. Build results go under `build/`.
 
 ## Open items
 
-What is not met yet is listed in `signoff/pending` and `tb/pending`, each
-with its figure and cause.
+What is not met yet is listed in `signoff/pending`, each with its figure
+and cause. One row is a fault of the sign-off command rather than of the
+design: its routing check counts the nets from each signal port to its bond
+pad as signal wires on TopMetal2, because the kit's pad and bond pad cells
+draw those shapes there. The floorplan check stands in for it, holding the
+router's signal layers to Metal1 to TopMetal1. Coverage, gate-level
+simulation and a whole `make signoff` from a clean checkout have not been
+run yet.
