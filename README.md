@@ -15,8 +15,7 @@ lane.
 
 The design is **not signed off**. It is routed, filled and streamed to GDS
 on the designed floorplan, and sign-off has run on that layout without its
-function group. What still fails is listed in `signoff/pending` and
-`tb/pending`; the largest open items are the metal fill, two bench runs
+function group. What still fails is listed in `signoff/pending`; the largest open items are the metal fill, two bench runs
 that show design faults (a DCO stopped for a count of samples that is not a
 whole number of turns, and stale kicks after a long loss of lock) and the
 mutant bar.
