@@ -73,7 +73,7 @@ def pilot_transfer_taps(transfer, pilot_step, shape_mean):
 
 class Beam:
     def __init__(self, seed, synchronous=0.0, spread=0.0, free_modes=(), plant=None,
-                 noise=1.5, amplitude=6000, reference_amplitude=7000):
+                 noise=1.5, amplitude=6000, reference_amplitude=7000, reference_steps=()):
         self.rng = random.Random(seed)
         self.theta = self.rng.uniform(-math.pi, math.pi)
         self.offsets = [synchronous + self.rng.uniform(-spread, spread) for _ in range(16)]
@@ -82,6 +82,7 @@ class Beam:
         self.noise = noise
         self.amplitude = amplitude
         self.reference_amplitude = reference_amplitude
+        self.reference_steps = list(reference_steps)
         self.kick_content = {}
         self.bucket_scale = {}
         self.or_glitch = set()
@@ -118,8 +119,13 @@ class Beam:
             overrange = 1
         return (overrange << 14) | (value & 0x3FFF)
 
+    # A step of the reference moves every bunch phase at once, and the mean
+    # phases take it up over 2^MEAN_SHIFT turns
     def reference(self, count):
         angle = 2 * math.pi * count / 16 + self.theta
+        for start, step in self.reference_steps:
+            if count >= start:
+                angle += step / UNITS
         return cm.round_away(self.reference_amplitude * math.cos(angle)) & 0x3FFF
 
 
@@ -256,7 +262,7 @@ def build(case, root):
         (target_word, "LMS_H target {im, re}"),
         (tolerance, "allowed error of the target"),
         (settings.dac_offset, "DAC_OFFSET"),
-        (1, "ADC B reference is 16-sample periodic"),
+        (0 if case.beam.reference_steps else 1, "ADC B reference is 16-sample periodic"),
         (reached, "error of the target in the model"),
     ]
     meta += [(0, "reserved")] * (META_WORDS - len(meta))
@@ -294,12 +300,20 @@ def workload():
     return Case("workload", 96, 24, scalars, beam, gains=gains, shape=shape)
 
 
+REFERENCE_STEP_TURN = 29
+REFERENCE_STEP = 12000
+
+
 def phase_wrap():
+    # The reference steps in mid-bucket of an active turn
+    offset = 81
+    step_count = 256 * REFERENCE_STEP_TURN + offset + 16 * 6 + 5
     beam = Beam(202, synchronous=32768 - 200, spread=150, free_modes=[
-        (1, 1500, 0.09, 0.0), (6, 1000, 0.11, 1.3), (12, 800, 0.08, -2.0)])
+        (1, 1500, 0.09, 0.0), (6, 1000, 0.11, 1.3), (12, 800, 0.08, -2.0)],
+        reference_steps=[(step_count, REFERENCE_STEP)])
     gains = [q12(7 * cmath.exp(-2j * math.pi * m / 5)) for m in range(16)]
     scalars = {cm.CTRL: 0x1}
-    return Case("phase_wrap", 40, 81, scalars, beam, gains=gains)
+    return Case("phase_wrap", 40, offset, scalars, beam, gains=gains)
 
 
 def overrange():
@@ -313,7 +327,8 @@ def overrange():
     for turn, bunch, sample in [(16, 5, 0), (22, 10, 15), (29, 0, 0), (33, 15, 15)]:
         beam.or_glitch.add(256 * turn + offset + 16 * bunch + sample)
     gains = [q12(7 * cmath.exp(2j * math.pi * m / 9)) for m in range(16)]
-    scalars = {cm.CTRL: 0x1}
+    # MEAN_SHIFT 15 acts as 12
+    scalars = {cm.CTRL: 0x1, cm.LMS_CONFIG: 0xF44}
     return Case("overrange", 40, offset, scalars, beam, gains=gains)
 
 
@@ -374,7 +389,9 @@ def saturation():
     phase = math.pi / 2 - 2 * math.pi * tune * RELOCK_TURN
     beam = Beam(707, synchronous=0, spread=200, free_modes=[
         (0, 20000, tune, phase), (6, 2500, 0.09, 0.3)])
-    taps = [0x7FFF] + [0] * 15
+    # Full-scale taps follow the sign of the mode 0 oscillation, so that the
+    # sum of the older taps passes 2^32 in both directions
+    taps = [0x7FFF if math.cos(2 * math.pi * tune * k) >= 0 else 0x8001 for k in range(16)]
     gains = [q12(7.99 * cmath.exp(2j * math.pi * m / 13)) for m in range(16)]
     gains[0] = 0x7FFF
     shape = [0x7FFF] * 8 + [0x8000] * 8
