@@ -126,8 +126,10 @@ the cases C1 to C6.
      - A DCO that stops loses its sample counter's place against the running
        lane, and the lanes never relock.
      - serious
-     - Not fixed. The counter reload from the running lane is not built.
-     - bench run ``dco_slip`` (ADCB_DCO stopped for 100 periods), which fails and is listed as a miss
+     - Fixed. When one FIFO alone stays empty for 8 core cycles, the core
+       asks that lane to reload. The lane then adds the samples it lost,
+       modulo a turn, measured against the other lane's Gray sample count.
+     - bench run ``dco_slip`` (ADCB_DCO stopped for 100 periods, locked four turns later, exact kicks after the relock); ``dco_stop``, ``soft_resets`` and ``lane_off`` for reloads that must not move the counters; sign-off crossing check
    * - C4
      - A bunch near 180 degrees wraps between +179 and -179 degrees, and the
        358-degree steps pass the notch as a false kick.

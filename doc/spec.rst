@@ -101,14 +101,20 @@ constraints by ``set_max_delay -ignore_clock_latency`` with
    * - DCO-domain counters for readback
      - DCO, CORE
      - hold-and-acknowledge handshake, with a time-out in CORE
+   * - ADC sample counts for the counter reload
+     - each DCO, the other DCO
+     - 8-bit Gray count through two-flop synchronizers
+   * - Counter reload requests
+     - CORE, DCO
+     - toggle through a two-flop synchronizer
    * - Resets and single control bits
      - any
      - two-flop synchronizer wrapper
 
 Gray-coded buses are bounded at 7.0 ns, below the shorter period of the two
-clocks (CORE), so that no two bits of one bus can be sampled one increment
-apart. Handshake data is bounded at one destination period and is held stable
-from the request until the acknowledgement.
+clocks (CORE, or 10 ns between the DCOs), so that no two bits of one bus can
+be sampled one increment apart. Handshake data is bounded at one destination
+period and is held stable from the request until the acknowledgement.
 
 Resets
 ======
@@ -162,16 +168,18 @@ With ``scan_mode`` high the reset synchronizers are bypassed, so that
 Timebase and relock
 ===================
 
-The bunch numbering must survive a reset of one lane. Each DCO domain
-therefore keeps an 8-bit sample counter and a 16-bit turn counter, which only
-``rst_n`` resets. The sample counter counts every DCO rising edge from the
-release of that domain's ``rst_n`` synchronizer, in or out of a lane reset.
+The bunch numbering must survive a reset of one lane and a DCO that stops.
+Each DCO domain therefore keeps an 8-bit sample counter and a 16-bit turn
+counter, which only ``rst_n`` resets. The sample counter counts every DCO
+rising edge from the release of that domain's ``rst_n`` synchronizer, in or
+out of a lane reset, and only a counter reload (below) moves it otherwise.
 A sample taken at count 0 is the turn start.
 
 Each FIFO word carries the sample, its overrange bit, a turn-start bit, and a
-gap bit that is set on the first word written after a word was dropped
-because the FIFO was full. ADC A words also carry the low five bits of the ADC
-A turn counter, so that the core can number its turns in the ADC A timebase.
+gap bit that is set on the first word written after a word was dropped because
+the FIFO was full, or after a counter reload moved the counters. ADC A words
+also carry the low five bits of the ADC A turn counter, so that the core can
+number its turns in the ADC A timebase.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +223,83 @@ happened: mean phases, mode accumulators, the history, the pilot phase and
 the LMS state start afresh, and the published-bucket count is reloaded
 (see Kick buffer). The core then sends zero kicks until the 16-turn history
 has refilled.
+
+Counter reload
+--------------
+
+A stopped DCO stops its lane's counters while the other lane's run on. A stop
+of whole turns leaves the turn starts of the two lanes together, but any other
+stop leaves them further apart than the 8-word FIFOs can hold, and the core
+could not relock. The lane that stopped therefore moves its counters by the
+samples it lost, which it measures against the other lane.
+
+Each ADC lane registers its sample counter in Gray code (``count_gray``). The
+other lane takes it through a two-flop synchronizer, converts it back to
+binary and forms the distance, the other lane's count minus its own modulo
+256, in every DCO cycle. While both DCOs run, the distance stays constant.
+
+The core asks for a reload of a lane whose FIFO stays empty for 8 core
+cycles while the other FIFO holds a word, whether the core is locked or
+hunting. While both lanes run, one FIFO alone is empty for about five core
+cycles at most, because of the phase between the two DCOs and the pointer
+synchronizers. A stop long enough to overflow the other FIFO (9 samples, 12
+core cycles at 100 MHz) is therefore seen while the lane is still stopped,
+and its request waits in the lane's synchronizer. Nothing is requested when
+both FIFOs are empty. The request is a toggle, sent through a two-flop
+synchronizer into the domain of the lane. A second request to the same lane
+waits until its FIFO has held a word, because two toggles while its DCO is
+stopped would cancel.
+
+The request reaches a stopped lane once its DCO runs again, in the same cycle
+as the first fresh count of the other lane. The lane keeps the distance of
+that cycle, which still dates from before the stop. Three cycles later it
+takes the slip, the new distance minus the kept one, as a signed number from
+-128 to 127, and at the sixth rising edge after the restart it adds the slip
+to its count. The turn counter takes the carry, so ADC A's turn field and the
+DAC lane follow the moved count. The slip is the number of samples lost modulo
+256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane asked to reload
+     - Slip
+     - Effect on its counters
+   * - DCO stopped for 100 periods
+     - 100
+     - 100 samples ahead, in step with the other lane again
+   * - DCO stopped for 200 periods
+     - -56
+     - 56 samples back, in step with the other lane again
+   * - DCO stopped for whole turns (1024 periods)
+     - 0
+     - none, the turn counter stays behind by the turns lost
+   * - DCO running, lane disabled or in a lane reset
+     - 0, or 1 either way where the two DCOs sample each other's counts at
+       their edges
+     - none, or one sample
+
+In the relock that follows, each pair holds samples that the two ADCs took
+within one sample of the instants that they shared before the stop. The first
+word written after a reload with a nonzero slip has its gap bit set, so that a
+core still tracking the old numbering loses lock at once.
+
+A core datapath reset clears the request toggles and can send a reload to a
+lane whose DCO runs, which then acts as in the last row of the table. The Gray
+count of a lane jumps when it reloads, so the other lane can form a wrong
+distance for a cycle. That lane is not reloading then, because the core asks
+one lane at a time.
+
+The core sees a stop only through the FIFOs, and two cases are not repaired:
+
+- A stop shorter than the 8-cycle time-out (up to about 5 samples at 100 MHz
+  and 3 at 64 MHz) keeps lock. The numbering still pairs, but the words of
+  the running lane wait in its FIFO, so the pair is taken that many samples
+  apart and the latency grows by as many samples.
+- A stop that begins and ends within a core datapath reset, during which both
+  sides of the FIFOs are held in reset.
+
+In both cases the lanes stay as they are until ``rst_n``.
 
 Processing
 ==========
