@@ -156,7 +156,7 @@ Weaknesses found since
 ======================
 
 These were found while building the design and its tests, and are listed
-so that they are not lost. None has a fix yet.
+so that they are not lost. The status column says which have a fix.
 
 .. list-table::
    :header-rows: 1
@@ -185,4 +185,9 @@ so that they are not lost. None has a fix yet.
      - Lock loss does not invalidate the kick buffer. While the core stays
        unlocked the published count stands still, and 16 turns later the
        9-bit coverage window wraps, so the DAC plays old buffers again.
-     - open, bench run ``lane_off`` fails and is listed as a miss
+       Clearing the flag at the loss itself is no fix, because it cuts off
+       the last published kick turn while it plays.
+     - fixed: the core clears the kick-valid flag 2047 core cycles after a
+       lock loss and keeps it clear until the next relock; bench run
+       ``lane_off``, with the last published turn checked in ``chip_resets``
+       and ``underrun``

@@ -494,7 +494,19 @@ the kick buffer is invalidated: the core clears the kick-valid flag and
 waits for its acknowledgement from the DAC lane. After a relock it then
 loads P with ``16 (R+1)``. After a DAC lane reset alone P keeps counting,
 since it still matches the turns written. The core sets the flag again two
-core cycles later. Without the flag every bucket counts as not covered.
+core cycles later if it is locked, and otherwise only at the next relock.
+Without the flag every bucket counts as not covered.
+
+A lock loss does not clear the flag at once, because the kick turns
+published before it are still due and must play out. P then stands still,
+and about 16 turns later its turn field would cover the DAC lane's turns
+again, so the core clears the flag 2047 core cycles after a lock loss unless
+a relock comes first, and sets it again only at the next relock. The last
+published kick turn ends at most D + 255 samples after the loss (about 1100
+core cycles at 64 MHz), and P cannot cover a turn again until 15 turns after
+it (5280 core cycles at 100 MHz). From the loss to the next relock the DAC
+therefore sends the published kicks and then zero kicks, which count as
+underruns.
 
 The DAC lane numbers its turns tau by the ADC A turn counter. The first
 sample of kick turn tau leaves the DAC pins D ADCA_DCO periods after the
