@@ -40,7 +40,7 @@ $(BUILD)/final.odb $(BUILD)/final.def &: flow/finish.tcl $(BACK_END_COMMON) $(BU
 die_size = $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$$(2) / units; exit}' $(1))
 
 $(BUILD)/%.gds: flow/gds.py $(BUILD)/%.def
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$*.def --output $(BUILD)/$*_cells.gds
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$*.def --output $(BUILD)/$*_cells.gds --threads $(THREADS)
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/$*_cells.gds \
 	  -rd output=$(BUILD)/$*_sealed.gds \
 	  -rd width=$(call die_size,$(BUILD)/$*.def,7) -rd height=$(call die_size,$(BUILD)/$*.def,8)
