@@ -119,7 +119,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/ci/function
 
 ci-model:
 	python3 -m unittest discover -s model -t .
@@ -130,10 +130,13 @@ ci-early: $(BUILD)/placed.odb
 # Sign-off
 # Rebuilds what is missing from synthesis to the ECO's GDS, runs the sign-off
 # command on it, then the project's own checks on the same layout.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
+
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/eco.gds $(BUILD)/eco.def
 	result=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || result=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || result=1; \
 	$(MAKE) checks FINAL_NETLIST=$(BUILD)/eco.v LAYOUT=$(BUILD)/eco.def || result=1; \
 	exit $$result
