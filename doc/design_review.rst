@@ -176,7 +176,9 @@ so that they are not lost. The status column says which have a fix.
        a falling rate pushed the latency to 64.72 core cycles in the bench's
        ramp (figure ``bench_ramp_kick_latency_cycles``), which changes the
        rate far faster than a real ramp.
-     - open, listed as a miss
+     - Fixed. While the turns grow, the start position uses the expected
+       length ``2 L1 - L2``. The ``ramp`` run now measures every lined-up
+       turn and fails above 64 core cycles; it reads 63.93.
    * - W3
      - A ``LANE_ENABLE`` write in mid-turn took effect one turn later than
        expected at 100 MHz in one bench probe. The cause is not known.

@@ -521,16 +521,31 @@ as 16 zero samples and counts once in the underrun counter. A zero kick is
 code 0 on the pins.
 
 The DAC offset is set in core cycles (``DAC_OFFSET``), because the
-pickup-to-kicker budget is a time. Every turn the core measures the turn
-length L in core cycles (between the pops of two turn-start pairs) and
-computes ``D = min(255, max(8, floor(DAC_OFFSET 256 / L)))``. S, 9 bits, crosses by
+pickup-to-kicker budget is a time. At every turn start the core measures the
+length of the turn just ended in core cycles, between the pops of the first
+pairs of the two turns (the pairs at ``TURN_OFFSET``). From the newest
+length L1 and the one before it L2 it takes the expected length ``E = 2 L1 -
+L2`` if L1 is greater than L2, and ``E = L1`` otherwise, and computes
+``D = min(255, max(8, floor(DAC_OFFSET 256 / E)))``. S, 9 bits, crosses by
 handshake. The DAC lane takes a new S when it reads sample 255 of a kick
 turn, and applies it from the next kick turn on. A smaller S places that
 next kick turn d samples earlier, so its first d samples, whose slots have
 passed, are not sent. A larger S leaves a gap of zero samples, which are
-not counted as underruns. Before the
-first measured turn after a relock, L is taken as 352. The latency is then D
-sample periods, which is at most ``DAC_OFFSET`` core cycles.
+not counted as underruns. After a relock
+E is 352 until the first measured turn, and the first measured turn gives
+``E = L1``. The latency is then D sample periods, which is at most
+``DAC_OFFSET`` core cycles at a steady rate.
+
+The middle of the D periods lies half a turn plus D/2 samples after the
+middle of the newest measured turn. While the rate falls the turns grow,
+and L1 alone would give a D that is too large (a latency of 64.72 core cycles
+in a ramp from 100 to 64 MHz over 20 turns). The step L1 - L2 carries E a
+whole turn ahead, which is at least the 0.5 + D/512 turns needed, so on a
+linear ramp the latency stays within ``DAC_OFFSET``. While the rate rises, L1
+is longer than the coming turns, which only makes the kick early. The first
+turn of a falling slope has no step yet, so an abrupt slope can make that
+turn late by the change of the rate over a fraction of a turn (63.93 core
+cycles in the same ramp, within the margin that the floor leaves).
 
 The two ports of one kick buffer never meet on one word: the writer fills
 buffer (T+1) mod 2 while the reader plays buffer T mod 2 or later.
