@@ -772,19 +772,26 @@ between a macro output and its flop.
 Floorplan
 =========
 
-The die is square, 2720 um on a side. Three limits were weighed. The pad ring
-alone needs 22 slots of 80 um on its busiest edge (east: 15 DAC pads, the
+The die is square, 2720 um on a side. It is set by whichever needs more of
+the core area or the pad ring.
+
+The core area follows from the netlist at RTL freeze: 0.95 mm2 of standard
+cells after synthesis, with 9,009 registers. Each register becomes a scan
+flop (63.5 um2 instead of 49.0 um2), which gives 1.08 mm2. The clock trees
+and timing repair add about 20%, and the six SRAMs take 0.49 mm2, so the
+core outside the keep-out must hold 1.30 + 0.49 = 1.79 mm2. At 53%
+utilization that needs 3.38 mm2 of core outside the keep-out. A side of 25
+pad slots of 80 um would give 3.53 mm2.
+
+The pad ring needs more. The east edge holds 22 slots (15 DAC pads, the
 core supply pair and the five slots beside the keep-out), which with two
 180 um corners and the kit's 70 um bond pad and 70 um seal-ring margin on
-each side gives 2400 um. The synthesized netlist, however, holds about
-1.08 mm2 of standard cells once the flops are counted as scan flops, and
-with 20% for the clock trees and repair and 0.49 mm2 of SRAMs it needs
-3.4 mm2 of core outside the keep-out at 53% utilization. A side of 25 slots
-would give 3.53 mm2, but the west edge needs 26 slots for its ADC lane, its
-core supply pair and two I/O supply pairs with their fillers. At 26 slots
-the core outside the keep-out is 3.86 mm2, a starting utilization of 46.3%,
-so the die is set by the cells and the west edge together, not by the east
-edge's pads.
+each side gives 2400 um. The west edge, however, needs 26 slots for its ADC
+lane, its core supply pair and two I/O supply pairs with their fillers. At
+26 slots the die is 2720 um and the core outside the keep-out is 3.86 mm2,
+so the starting utilization is 46.3%, below the 53% target. On the routed
+layout the standard cells cover 1.18 mm2 and, with the SRAMs, fill 42% of
+the core.
 
 Pad order
 ---------
