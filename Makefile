@@ -138,5 +138,5 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/eco.gds $(BUILD)/eco.def
 	result=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || result=1; \
-	$(MAKE) checks FINAL_NETLIST=$(BUILD)/eco.v LAYOUT=$(BUILD)/eco.def || result=1; \
+	$(MAKE) checks FINAL_NETLIST=$(BUILD)/eco.v SCAN_NETLIST=$(BUILD)/eco.v LAYOUT=$(BUILD)/eco.def || result=1; \
 	exit $$result
