@@ -19,7 +19,7 @@ the run was made from.
      - Hold WNS (ns)
      - Overflow
      - DRC
-     - Cells
+     - Cells or area
      - Record
    * - 1
      - 53c7757
@@ -71,3 +71,53 @@ the run was made from.
      - 0 router
      - n/a
      - routed_first_pass.rst
+   * - 6
+     - a3c008f
+     - sign-off coverage and mutants on the RTL with the reload and invalidation fixes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run.rst
+   * - 7
+     - a3c008f
+     - ECO with the second slew repair; sign-off slack, clocks and electrical
+     - +0.056 (sign-off, shift); +0.347 in func
+     - 0.00
+     - +0.078 (sign-off)
+     - 0
+     - 0 router
+     - n/a
+     - release_run.rst
+   * - 8
+     - 3704efd
+     - frozen RTL to the filled GDS; sign-off without the function group
+     - +0.370 (sign-off)
+     - 0.00
+     - +0.052 (sign-off)
+     - 0
+     - 0 router; DRC 3 of 3 passed
+     - 62,958 (synthesis)
+     - release_run.rst
+   * - 9
+     - f93aeaa
+     - whole make signoff from a clean checkout: SIGNOFF OPEN, 26 passed; flat timing over on output skew
+     - +0.370 (sign-off)
+     - 0.00
+     - +0.052 (sign-off)
+     - 0
+     - 0 router; DRC 3 of 3 passed
+     - 62,958 (synthesis); 1.18 mm2 of cells
+     - release_run.rst
+   * - 10
+     - 6d356ad
+     - whole make signoff from a clean checkout: SIGNOFF OPEN, 26 passed, open only on the mutants and routing rows; own checks all pass
+     - +0.270 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - 0
+     - 0 router; DRC 3 of 3 passed
+     - 62,958 (synthesis); 1.19 mm2 of cells, 42.3%
+     - release_run.rst

@@ -1,0 +1,115 @@
+=============================
+Whole sign-off and RTL freeze
+=============================
+
+The RTL was frozen at commit d931f24, after the fixes that the bench and
+the first sign-off passes called for: the counter reload of a stopped ADC
+lane (second review case 3, bench run ``dco_slip``), the kick buffer
+invalidation after a lost lock (weakness W4, run ``lane_off``) and the DAC
+start from the expected turn length (weakness W2, run ``ramp``). Later
+commits change the bench, the flow and the documents only. Every layout here
+was made with 4 threads per flow step and 8 for the clock tree, routing and
+ECO steps, and gave the same DEF from the same commit.
+
+Run 6: coverage and mutants
+===========================
+
+Commit a3c008f, sign-off ``--only coverage,mutants``. Coverage passed, and
+the mutant check ran for the first time, since every bench run passed::
+
+  PASS  coverage     3 of 3 items passed, 231 s
+  OPEN  mutants      1 of 2 items passed, 473 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+Run 7: trial layout with the ECO's second slew repair
+=====================================================
+
+The flow from synthesis to the ECO took 2 minutes 52 seconds. Sign-off
+``--only slack,electrical,clocks`` on it: slack 42 of 42 (setup +0.347 ns
+in func and +0.056 ns in shift, from ``scan_en`` to a falling-edge flop,
+hold +0.078 ns), clocks 16 of 16, electrical 19 of 19. The kick RAMs'
+write-data slew that failed in run 5 is gone, so its pending row was
+removed.
+
+Run 8: trial layout of the frozen RTL
+=====================================
+
+Commit 3704efd, through the GDS with the new fill. Sign-off
+``--only logic,layout,timing`` passed 19 groups with routing open on its
+listed ``top_layer`` item (17 minutes), and ``--only decks`` passed DRC
+(3 of 3 items, 979 s) and LVS (25 of 25 items, 1906 s).
+
+Run 9: whole sign-off from a clean checkout
+===========================================
+
+Commit f93aeaa, cloned into an empty folder with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record``: 42 minutes in all. Sign-off gave
+SIGNOFF OPEN with 26 groups passed and two open on their pending rows::
+
+  PASS  bench        18 of 18 items passed
+  PASS  coverage     3 of 3 items passed      (lines 99.64 %, branches 98.95 %)
+  PASS  gatesim      24 of 24 items passed
+  OPEN  mutants      1 of 2 items passed      (23 of 30 over all, 16 of 20 in control)
+  PASS  slack        42 of 42 items passed    (setup +0.370 ns, hold +0.052 ns)
+  OPEN  routing      5 of 6 items passed      (top_layer: the 65 bond-pad nets)
+  PASS  ir           2 of 2 items passed      (VDD 0.95 %, VSS 0.88 %)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          25 of 25 items passed
+  SIGNOFF OPEN cbfb_chip (not signed off): 26 passed; open: mutants, routing
+
+The lock check was not applicable in the clean clone, which has no copy of
+the locked limits beside it; it passes in the project's own checkout. The
+own checks then passed the reset simulations (RTL, synthesized and final
+netlist) and the scan flush of both chains, but flat timing failed on the
+output lanes at the slow corner in func::
+
+  DAC data-to-clock skew at the pads (14)      late     -1.048    0.800  over
+  status data-to-clock skew at the pads (4)    late     -1.026    0.800  over
+
+The delay cell in front of each forwarding inverter made the clock lag its
+data by over 1 ns at the slow corner. Two trial layouts measured with
+sign-off's extraction gave a lag of 0.65 ns with a smaller delay cell and
+0.42 ns with none (status within 0.43 ns either way), so the flow now
+forwards both clocks without one. The scan flush of this run used the
+placed netlist; ``make signoff`` now flushes the ECO's netlist.
+
+Run 10: whole sign-off from a clean checkout, forwarded clocks without delay cells
+==================================================================================
+
+Commit 6d356ad, cloned into an empty folder with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record``: 37 minutes in all, of which under 5
+from synthesis to the filled GDS. It wrote ``runs/signoff.csv``. Sign-off
+gave SIGNOFF OPEN, with every group passed but the two on pending rows::
+
+  PASS  bench        18 of 18 items passed    (update 237 cycles, latency 64, ramp 63.93)
+  PASS  coverage     3 of 3 items passed      (lines 99.64 %, branches 98.95 %)
+  PASS  gatesim      24 of 24 items passed
+  OPEN  mutants      1 of 2 items passed      (23 of 30 over all, 16 of 20 in control)
+  PASS  slack        42 of 42 items passed    (setup +0.270 ns func slow, hold +0.055 ns shift fast)
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical   19 of 19 items passed
+  OPEN  routing      5 of 6 items passed      (top_layer: the 65 bond-pad nets)
+  PASS  ir           2 of 2 items passed      (VDD 0.95 %, VSS 0.88 %)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          25 of 25 items passed
+  PASS  rtl          7 of 7 items passed
+  SIGNOFF OPEN cbfb_chip (not signed off): 26 passed; open: mutants, routing
+
+Global routing ended with no overflow and the router with no violation.
+The own checks on the ECO's netlist and layout all passed, and each bad
+case failed as it must:
+
+- reset: no unknown control output after reset on the RTL, the synthesized
+  and the final netlist (49,572 samples each)
+- scan flush of the final netlist: chain 0 (4,502 flops) and chain 1 (4,501
+  flops) pass
+- flat timing at the three corners in both modes, excerpt of the slow
+  corner in func::
+
+    ADC A data-minus-DCO spread, rising (15)     late      0.004    0.600  met
+    ADC B data-minus-DCO spread, rising (15)     late      0.017    0.600  met
+    DAC data-to-clock skew at the pads (14)      late     -0.415    0.800  met
+    status data-to-clock skew at the pads (4)    late      0.434    0.800  met
+    CORE insertion from the pad (7707, 8 SRAM)   late      2.288    3.500  met
+    CORE skew                                    late      0.499    0.600  met
+    utilization outside the keep-out (%)         -        43.698   53.000  met

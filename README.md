@@ -13,29 +13,45 @@ lane.
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It is routed, filled and streamed to GDS
-on the designed floorplan, and sign-off has run on that layout without its
-function group. What still fails is listed in `signoff/pending`; the largest open items are the metal fill, two bench runs
-that show design faults (a DCO stopped for a count of samples that is not a
-whole number of turns, and stale kicks after a long loss of lock) and the
-mutant bar.
+The design is **not signed off**. A whole `make signoff` from a clean
+checkout (run 10 of [runs/](runs/README.rst), commit 6d356ad) rebuilds it
+from the RTL to the filled GDS in under 5 minutes and ends in SIGNOFF OPEN:
+every check passes but two, and both stand in `signoff/pending`. The mutant
+check catches 23 of 30 mutants over all modules against 26 needed, and the
+routing check counts the bond-pad nets on TopMetal2 as signal wires (a fault
+of the sign-off command, see Open items). The project's own checks pass on
+the same layout.
+
+## RTL freeze
+
+The RTL is frozen at commit d931f24. The last changes each answered a
+failing bench run: the counter reload of a stopped ADC lane (`dco_slip`),
+the kick buffer invalidation after a lost lock (`lane_off`) and the DAC
+start from the expected turn length (`ramp`). Any later RTL change needs a
+reason from a report, a review or a failing test. The die size is derived
+in the specification's Floorplan section: the core needs 3.38 mm2 outside
+the keep-out at 53% utilization, but the pad ring's west edge needs 26 slots,
+which sets the side at 2720 um.
 
 ## Targets and results
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Update cycles per turn at 100 MHz sampling | at most 352 | 237 | bench, workload (3923441) |
-| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz, 63 at 64 MHz; 64.72 during the bench's ramp (not met) | bench, workload, low_rate, ramp (3923441) |
-| Setup, slow corner, both modes | no negative slack | +0.164 ns (sign-off pass2, on the ECO's layout) | run 5 (4261522) |
-| Hold, slow and fast corners | no negative slack | +0.025 ns (sign-off pass2); -0.0096 ns before the ECO | runs 4 and 5 (4261522) |
-| ADC lane spread per transition | within 0.6 ns | capture flops 0.005 ns apart in clock arrival; the per-transition spread check has not run on the final layout | run 4 (4261522) |
-| Output skew at the pads | within 0.8 ns | DAC -0.12 to +0.24 ns, status -0.11 to +0.27 ns (slow corner) | run 4 (4261522) |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.14 ns and 0.35 ns (slow), 0.94 ns and 0.15 ns (fast) | run 4 (4261522) |
-| Static IR drop per rail | within 3% | passed in sign-off pass1 and pass2 | runs 4 and 5 (4261522) |
-| Cells | planned 31,000, ceiling 62,000 | 63,517 after synthesis | run 3 |
-| Starting utilization | 53% | 42.0% placed on a 2720 um die | run 3 |
+| Update cycles per turn at 100 MHz sampling | at most 352 | 237 | 10 (6d356ad) |
+| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz (63.28), 63 at 64 MHz (62.32), 63.93 during the bench's ramp | 10 (6d356ad) |
+| Setup, every mode and corner | no negative slack | +0.270 ns (func, slow); DAC output window +0.515 ns | 10 (6d356ad) |
+| Hold, every mode and corner | no negative slack | +0.055 ns (shift, fast); +0.115 ns in func | 10 (6d356ad) |
+| ADC lane spread per transition | within 0.6 ns | 0.004 ns (ADC A), 0.017 ns (ADC B) at the slow corner; own flat timing check | 10 (6d356ad) |
+| Output skew at the pads | within 0.8 ns | DAC clock 0.35 to 0.42 ns after its data, status within 0.43 ns either way; own flat timing check | 10 (6d356ad) |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.29 ns and 0.50 ns (slow), 1.01 ns and 0.30 ns (fast), SRAM clock pins included; own flat timing check | 10 (6d356ad) |
+| Static IR drop per rail | within 3% | 0.95% on VDD, 0.88% on VSS | 10 (6d356ad) |
+| Line and branch coverage | at least 90% | 99.6% of lines, 99.0% of branches | 10 (6d356ad) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (not met, listed), 16 of 20 in control | 10 (6d356ad) |
+| Cells | planned 31,000, ceiling 62,000 | 59,536 logic cells as sign-off counts them, 62,958 in all after synthesis, 9,003 registers | 10 (6d356ad) |
+| Utilization of the core outside the keep-out | 53% at the start | 43.7% after routing on a 2720 um die (own check); sign-off reads 42.3% of the whole core | 10 (6d356ad) |
 
-The figures and their records are in [runs/](runs/README.rst).
+The figures and their records are in [runs/](runs/README.rst), and sign-off's
+own record of the main figures is `runs/signoff.csv`.
 
 ## Documents
 
@@ -52,21 +68,29 @@ result. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design and bench checks of sign-off, the model's tests, the flow through placement with its checks, the equivalence check of the placed netlist and the early sign-off run |
+| `make ci` | the test command: the lock, design, bench and coverage checks of sign-off, the model's tests, the flow through placement with its checks, the equivalence check of the placed netlist and the early sign-off run |
 | `make synth` | synthesis, with a cell count by unit |
 | `make placed` | floorplan, scan swap, grid, placement, scan stitching, detailed placement |
 | `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the ECO stage |
 | `make checks` | the reset, scan flush and flat timing checks |
+| `make signoff` | everything from synthesis to the ECO's GDS, then the sign-off command and the checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`.
 
 ## Open items
 
-What is not met yet is listed in `signoff/pending`, each with its figure
-and cause. One row is a fault of the sign-off command rather than of the
-design: its routing check counts the nets from each signal port to its bond
-pad as signal wires on TopMetal2, because the kit's pad and bond pad cells
-draw those shapes there. The floorplan check stands in for it, holding the
-router's signal layers to Metal1 to TopMetal1. Coverage, gate-level
-simulation and a whole `make signoff` from a clean checkout have not been
-run yet.
+What is not met is listed in `signoff/pending`, each with its figure and
+cause. Of the 7 surviving mutants, 6 change nothing that a functional run
+can reach (the row names them), and one needs five clients of the lane
+scheduler to request at once, which no turn schedule reaches.
+
+One row is a fault of the sign-off command rather than of the design: its
+routing check counts the nets from each signal port to its bond pad as
+signal wires on TopMetal2, because the kit's pad and bond pad cells draw
+those shapes there. The floorplan check stands in for it, holding the
+router's signal layers to Metal1 to TopMetal1.
+
+Weaknesses W1 (the pilot's standing wave for mode pairs) and W3 (a
+`LANE_ENABLE` write in mid-turn taking effect a turn late in one probe) are
+open in the design review. The kit's extra DRC rules are not run, since the
+design has over 10,000 cells.
