@@ -790,8 +790,8 @@ each side gives 2400 um. The west edge, however, needs 26 slots for its ADC
 lane, its core supply pair and two I/O supply pairs with their fillers. At
 26 slots the die is 2720 um and the core outside the keep-out is 3.86 mm2,
 so the starting utilization is 46.3%, below the 53% target. On the routed
-layout the standard cells cover 1.18 mm2 and, with the SRAMs, fill 42% of
-the core.
+layout of run 10 in the run records, the standard cells cover 1.19 mm2 and,
+with the SRAMs, fill 42% of the core.
 
 Pad order
 ---------
