@@ -113,3 +113,29 @@ case failed as it must:
     CORE insertion from the pad (7707, 8 SRAM)   late      2.288    3.500  met
     CORE skew                                    late      0.499    0.600  met
     utilization outside the keep-out (%)         -        43.698   53.000  met
+
+Coverage and mutants in run 10
+==============================
+
+The bench reached 1,653 of 1,659 lines and 661 of 668 branches. What it
+did not reach, with the reason:
+
+- the saturation of the turns-since-relock count and of the inverse
+  transform's ready count, after 65,535 turns or core cycles, which no
+  bench run lasts
+- the saturation of the expected turn length at 1023 core cycles, which
+  needs a turn to grow by over 470 core cycles, far outside 64 to 100 MHz
+- a second deviation queued behind one not yet issued in the mode
+  transform, which needs bunches closer than 22 core cycles apart, faster
+  sampling than 100 MHz
+- the default arms of two state machines, reached only from unused codes
+- the response FIFO found full by the read engine, which the one-read
+  protocol rules out
+
+Two survivors of run 6 (a stuck ADC B data bit and a stuck reference CORDIC
+stage) are caught since the phase_wrap case steps the reference phase. The
+ADC A stop added to run ``dco_slip`` catches a lane-A slip that is one off,
+but not the surviving mutant in the slip's distance, whose parity error
+cancels between the two distances it subtracts. The seven survivors are
+named in the pending row for the mutant check.
+
