@@ -119,7 +119,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-model:
 	python3 -m unittest discover -s model -t .
