@@ -15,7 +15,7 @@ SIM_RUN = poppy sim --threads $(THREADS)
 SIM_VERILATE = poppy verilate
 
 # Equivalence of a netlist with the RTL
-EQCHECK_RUN = tools/eqcheck.sh
+EQUIV_RUN = tools/eqcheck.sh
 
 # The tree builder trades skew for timing unless its skew is bounded, which
 # took CORE skew to 1.1 ns on one run against the 0.6 ns target.
