@@ -19,7 +19,7 @@ export SDC_FILE := $(abspath $(SDC))
 
 FLOW_COMMON := flow/common.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place placed picture layout-ci eqcheck-placed check-floorplan check-floorplan-bad clean-layout
+.PHONY: synth floorplan pdn place placed picture layout-ci equiv-placed check-floorplan check-floorplan-bad clean-layout
 
 # Synthesis
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
@@ -79,8 +79,8 @@ layout-ci: $(BUILD)/placed.odb
 	$(MAKE) check-floorplan
 
 # The netlist of the placed design, scan chains included, against the RTL
-eqcheck-placed: $(BUILD)/placed.odb
-	$(EQCHECK_RUN) $(BUILD)/placed.v
+equiv-placed: $(BUILD)/placed.odb
+	$(EQUIV_RUN) $(BUILD)/placed.v
 
 check-floorplan: $(BUILD)/placed.odb
 	$(PNR_RUN) -log $(BUILD)/floorplan_check.log checks/floorplan_check.tcl
@@ -103,7 +103,7 @@ clean-layout:
 # Continuous integration
 # Each step runs even if an earlier one failed, and the last line counts
 # them. Sign-off gets a folder of its own for each part it runs.
-CI_STEPS := ci-function ci-model layout-ci check-floorplan-bad eqcheck-placed ci-early
+CI_STEPS := ci-function ci-model layout-ci check-floorplan-bad equiv-placed ci-early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-model ci-early
