@@ -86,13 +86,15 @@ check-floorplan: $(BUILD)/placed.odb
 	$(PNR_RUN) -log $(BUILD)/floorplan_check.log checks/floorplan_check.tcl
 
 # The check must reject a layout that breaks its targets. The case moves a
-# macro into the keep-out, turns another and cuts a chain.
+# macro into the keep-out, turns another, cuts a chain and adds SRAMs that
+# put the starting utilization out of its band.
 check-floorplan-bad: $(BUILD)/placed.odb
 	if FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl \
 	    $(PNR_RUN) -log $(BUILD)/floorplan_check_bad.log checks/floorplan_check.tcl; then \
 	  echo "floorplan check passed a bad layout"; exit 1; \
 	fi
 	grep -q "floorplan check: .* faults" $(BUILD)/floorplan_check_bad.log
+	grep "floorplan check: starting utilization .* is not within" $(BUILD)/floorplan_check_bad.log
 
 clean-layout:
 	rm -f $(BUILD)/{floorplan,scan_swap,pdn,place,scan_stitch,placed}.{odb,def} \

@@ -17,7 +17,6 @@ set lane_spread_limit 0.6
 set output_skew_limit 0.8
 set core_insertion_limit 3.5
 set core_skew_limit 0.6
-set utilization_limit 53.0
 
 # Views of the corner
 # The kit's fast SRAM views are characterized at -55 C, the nearest to the
@@ -448,19 +447,24 @@ if {$worst_pin ne ""} {
 }
 
 # Utilization of the core outside the keep-out
-# The keep-out is the hard placement blockage at the core's corner; filler
-# cells are not counted.
+# The core is an L: the notch is the corner of its box that no row reaches.
+# The specification sets the start, not the routed figure, so this one is
+# reported only. Filler cells are not counted.
 if {$mode eq "func" && $corner eq "typical"} {
   set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
-  set keepout ""
-  foreach blockage [$block getBlockages] {
-    set box [[$blockage getBBox] getBox]
-    if {![$blockage isSoft] && [$box overlaps $core]} {
-      set keepout [$box intersect $core]
-      set core_area [expr {$core_area - double([$keepout dx]) * [$keepout dy]}]
+  set notch_y [$core yMin]
+  foreach layout_row [$block getRows] {
+    if {[[$layout_row getBBox] xMax] == [$core xMax]} {
+      set notch_y [expr {max($notch_y, [[$layout_row getBBox] yMax])}]
     }
   }
+  set notch_x [$core xMin]
+  foreach layout_row [$block getRows] {
+    if {[[$layout_row getBBox] yMin] >= $notch_y} {
+      set notch_x [expr {max($notch_x, [[$layout_row getBBox] xMax])}]
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $notch_x) * ([$core yMax] - $notch_y)}]
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -468,10 +472,10 @@ if {$mode eq "func" && $corner eq "typical"} {
       set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
-  if {$keepout eq ""} {
-    fail_row "utilization" "no keep-out blockage in the core"
+  if {$notch_x == [$core xMin] || $notch_y == [$core yMin]} {
+    fail_row "utilization" "no notch for the keep-out in the core"
   } else {
-    row "utilization outside the keep-out (%)" - [expr {100.0 * $cell_area / $core_area}] $utilization_limit
+    lappend rows [format "%-44s %-6s %8.1f %8s  %s" "utilization outside the keep-out (%)" - [expr {100.0 * $cell_area / $core_area}] - "reported"]
   }
 }
 

@@ -1,7 +1,8 @@
 # Floorplan and scan targets of the placed design
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-load_stage placed
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+load_stage $stage
 set block [ord::get_db_block]
 if {[info exists ::env(FLOORPLAN_CASE)]} {
   source $::env(FLOORPLAN_CASE)
@@ -186,23 +187,54 @@ foreach net [$block getNets] {
 }
 
 # Utilization of the core outside the keep-out
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE BLOCK} || [string match CORE_* [$master getType]]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+# The core is an L: the notch is the corner of its box that no row reaches.
+set notch_y [$core yMin]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] == [$core xMax]} {
+    set notch_y [expr {max($notch_y, [[$row getBBox] yMax])}]
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
-if {[$core overlaps $keepout]} {
-  set overlap [$core intersect $keepout]
-  set core_area [expr {$core_area - double([$overlap dx]) * [$overlap dy]}]
+set notch_x [$core xMin]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $notch_y} {
+    set notch_x [expr {max($notch_x, [[$row getBBox] xMax])}]
+  }
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "floorplan check: utilization %.1f%% of %.3f mm2" $utilization [expr {$core_area / 1e6 / [$block getDbUnitsPerMicron] ** 2}]]
-if {$utilization > 53.0} {
-  fault [format "utilization %.1f%% is over 53%%" $utilization]
+set core_area [expr {(double([$core dx]) * [$core dy] - double([$core xMax] - $notch_x) * ([$core yMax] - $notch_y)) / [dbu 1] ** 2}]
+
+# The start counts the cells that the netlist brought, scan flops in, and not
+# those that repair added (source TIMING). Only the placed layout still has
+# that netlist as placement started from it.
+proc master_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / [dbu 1] ** 2}]
 }
+
+set start_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || ([$master getType] eq "CORE" && [$inst getSourceType] ne "TIMING")} {
+    set start_area [expr {$start_area + [master_area $master]}]
+  }
+}
+
+set now_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || ([string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER")} {
+    set now_area [expr {$now_area + [master_area $master]}]
+  }
+}
+set start [expr {100.0 * $start_area / $core_area}]
+puts [format "floorplan check: core outside the keep-out %.3f mm2" [expr {$core_area / 1e6}]]
+if {$stage eq "placed"} {
+  puts [format "floorplan check: starting utilization %.1f%% (%.3f mm2, target 53%% within 1.5 points)" $start [expr {$start_area / 1e6}]]
+  if {abs($start - 53.0) > 1.5} {
+    fault [format "starting utilization %.1f%% is not within 1.5 points of 53%%" $start]
+  }
+} else {
+  puts "floorplan check: the starting utilization is read on the placed layout, not on $stage"
+}
+puts [format "floorplan check: utilization of the %s layout %.1f%% (%.3f mm2, fill cells not counted)" $stage [expr {100.0 * $now_area / $core_area}] [expr {$now_area / 1e6}]]
 
 # Macros
 # The pins of these SRAMs lie on the bottom edge of the master: a macro R0
@@ -376,12 +408,14 @@ proc pad_iterm {port pin} {
 }
 
 # The next chain element on a net: a scan data pin, a lockup latch, or the
-# scan_out gate; buffers in between are followed.
+# scan_out gate; buffers in between are followed, and so are inverters, which
+# repair may put in pairs on a net that also feeds logic. An element reached
+# through an odd number of inverters would invert the chain.
 proc chain_loads {net gate} {
   set found {}
-  set nets [list $net]
+  set nets [list $net 0]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets net inverted]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -390,11 +424,15 @@ proc chain_loads {net gate} {
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
       if {($pin eq "SCD" && [is_flop $inst]) || ($pin eq "D" && [string match sg13g2_dllrq_* $master]) || $inst eq $gate} {
+        if {$inverted} {
+          fault "[$inst getName] takes its chain data inverted"
+        }
         lappend found $inst
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)_} $master]} {
+        set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
         foreach candidate [$inst getITerms] {
           if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
-            lappend nets [$candidate getNet]
+            lappend nets [$candidate getNet] $flip
           }
         }
       }

@@ -772,36 +772,61 @@ between a macro output and its flop.
 Floorplan
 =========
 
-The die is square, 2720 um on a side. It is set by whichever needs more of
-the core area or the pad ring.
+The die is square, 2480 um on a side. The specification fixes it from a
+53% starting utilization, which is the netlist that placement starts from
+(scan flops in, no repair yet) with the SRAMs, over the core outside the
+keep-out.
 
-The core area follows from the netlist at RTL freeze: 0.95 mm2 of standard
-cells after synthesis, with 9,009 registers. Each register becomes a scan
-flop (63.5 um2 instead of 49.0 um2), which gives 1.08 mm2. The clock trees
-and timing repair add about 20%, and the six SRAMs take 0.49 mm2, so the
-core outside the keep-out must hold 1.30 + 0.49 = 1.79 mm2. At 53%
-utilization that needs 3.38 mm2 of core outside the keep-out. A side of 25
-pad slots of 80 um would give 3.53 mm2.
+On the frozen netlist the standard cells take 1.05 mm2 once every register
+has become its scan twin, and the six SRAMs 0.49 mm2, so 1.54 mm2 in all.
+At 53% that needs 2.91 mm2 of core outside the keep-out. The core is a
+square with a 400 um notch for the keep-out (the 360 um of the keep-out
+that lie inside the core's edge and a 40 um margin), so its side is
+sqrt(2.91 + 0.16) mm = 1752 um. Outside the core lie, on each side, the
+40 um for the core supply ring, the 180 um deep pads, the 70 um bond pad
+and the 70 um seal-ring margin, 360 um in all, which gives 2472 um. We take
+2480 um. Run 11 in the run records measured a start of 52.6% on it, and the
+floorplan check fails a start more than 1.5 points from 53%.
 
-The pad ring needs more. The east edge holds 22 slots (15 DAC pads, the
-core supply pair and the five slots beside the keep-out), which with two
-180 um corners and the kit's 70 um bond pad and 70 um seal-ring margin on
-each side gives 2400 um. The west edge, however, needs 26 slots for its ADC
-lane, its core supply pair and two I/O supply pairs with their fillers. At
-26 slots the die is 2720 um and the core outside the keep-out is 3.86 mm2,
-so the starting utilization is 46.3%, below the 53% target. On the routed
-layout of run 10 in the run records, the standard cells cover 1.19 mm2 and,
-with the SRAMs, fill 42% of the core.
+The pad ring fits inside that die. Each edge has 1840 um between its
+corners. The south edge, the busiest, holds 22 pads in 1780 um, and the
+east edge holds its 17 pads in the 1440 um below the keep-out. The pads
+between which the kit needs a gap get a 10 um filler there, not a whole
+80 um slot.
+
+Supply pads
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Edges
+     - Reason
+   * - Core VDD and VSS, one pair each
+     - west, south, east
+     - static IR drop of the core within 3%
+   * - I/O VDD and VSS, one pair each
+     - every edge
+     - the I/O supply of the edge's pads
+   * - I/O VDD and VSS, a second pair
+     - east
+     - the DAC lane's 15 outputs switch together into 8 pF each
+   * - I/O VDD and VSS, a second pair
+     - north
+     - the status lane's 5 outputs and the 2 scan outputs switch together
+
+The west edge, which only receives, has one I/O supply pair.
 
 Pad order
 ---------
 
 North and south edges run from west to east, east and west edges from
-south to north. Every I/O supply pad has a filler on both sides, because the
-kit's supply pads break contact and TopVia2 spacing rules where they abut
-other pads. The five slots beside the keep-out on the north and east edges
-hold only I/O supply pads, since a core supply there would need a wire
-across the keep-out.
+south to north. Every I/O supply pad has a 10 um filler on both sides,
+because the kit's supply pads break contact and TopVia2 spacing rules where
+they abut other pads. The 400 um beside the keep-out on the north and east
+edges hold only I/O supply pads, since any other pad there would need a
+wire across the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +835,7 @@ across the keep-out.
      - Order
    * - West
      - VSS, VDD, ``adca_or``, ``adca_data[0]`` to ``[6]``, ``adca_dco``,
-       ``adca_data[7]`` to ``[13]``, then two I/O supply pairs
+       ``adca_data[7]`` to ``[13]``, then one I/O supply pair
    * - South
      - VDD, VSS, ``adcb_or``, ``adcb_data[0]`` to ``[6]``, ``adcb_dco``,
        ``adcb_data[7]`` to ``[13]``, ``core_clk``, ``rst_n``, then one I/O

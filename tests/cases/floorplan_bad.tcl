@@ -27,3 +27,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Four more 64-bit SRAMs than the die was sized for put the start over.
+set sram [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+for {set number 0} {$number < 4} {incr number} {
+  odb::dbInst_create $block $sram extra_ram_$number
+}
