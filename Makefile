@@ -96,6 +96,15 @@ check-floorplan-bad: $(BUILD)/placed.odb
 	grep -q "floorplan check: .* faults" $(BUILD)/floorplan_check_bad.log
 	grep "floorplan check: starting utilization .* is not within" $(BUILD)/floorplan_check_bad.log
 
+# Pad pairs with each filler width between them through the kit's DRC deck.
+# PAD_FILLER_FLAGS=--extra-rules adds the deck's extra rules.
+PAD_FILLER_FLAGS ?=
+
+.PHONY: pad-filler-test
+
+pad-filler-test:
+	$(PYTHON_EXE) flow/pad_filler_test.py --out build/pad_filler_test --threads $(THREADS) $(PAD_FILLER_FLAGS)
+
 clean-layout:
 	rm -f $(BUILD)/{floorplan,scan_swap,pdn,place,scan_stitch,placed}.{odb,def} \
 	  $(BUILD)/{floorplan,scan_swap,pdn,place,scan_stitch,detail_place,place_checks,picture}.log \

@@ -785,13 +785,13 @@ that lie inside the core's edge and a 40 um margin), so its side is
 sqrt(2.91 + 0.16) mm = 1752 um. Outside the core lie, on each side, the
 40 um for the core supply ring, the 180 um deep pads, the 70 um bond pad
 and the 70 um seal-ring margin, 360 um in all, which gives 2472 um. We take
-2480 um. Run 11 in the run records measured a start of 52.6% on it, and the
+2480 um. Run 12 in the run records measured a start of 52.6% on it, and the
 floorplan check fails a start more than 1.5 points from 53%.
 
 The pad ring fits inside that die. Each edge has 1840 um between its
-corners. The south edge, the busiest, holds 22 pads in 1780 um, and the
+corners. The south edge, the busiest, holds 22 pads in 1762 um, and the
 east edge holds its 17 pads in the 1440 um below the keep-out. The pads
-between which the kit needs a gap get a 10 um filler there, not a whole
+between which the kit needs a gap get a 1 um filler there, not a whole
 80 um slot.
 
 Supply pads
@@ -822,9 +822,11 @@ Pad order
 ---------
 
 North and south edges run from west to east, east and west edges from
-south to north. Every I/O supply pad has a 10 um filler on both sides,
-because the kit's supply pads break contact and TopVia2 spacing rules where
-they abut other pads. The 400 um beside the keep-out on the north and east
+south to north. Every I/O supply pad has a 1 um filler on both sides. The
+kit's DRC deck finds contacts 0.17 um apart (Cnt.b) where the right edge of
+an I/O VDD pad abuts any pad but an output, and TopVia2 1.0 um apart (TV2.b)
+where two VDD or I/O VDD pads abut. The 1 um filler, the kit's narrowest,
+clears both on a test ring (run 11 in the run records). The 400 um beside the keep-out on the north and east
 edges hold only I/O supply pads, since any other pad there would need a
 wire across the keep-out.
 

@@ -121,3 +121,13 @@ the run was made from.
      - 0 router; DRC 3 of 3 passed
      - 62,958 (synthesis); 1.19 mm2 of cells, 42.3%
      - release_run.rst
+   * - 11
+     - 07bc309
+     - pad filler test layout through the kit's DRC deck, no design layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Cnt.b and TV2.b on 7 abutting pad pairs, none with a 1 um filler
+     - n/a
+     - pad_filler.rst
