@@ -71,14 +71,36 @@ def pilot_transfer_taps(transfer, pilot_step, shape_mean):
     return [first, -first * rotation]
 
 
+def plant_transfer(plants, mode, rotation, shape_mean, mean_shift):
+    """Answer in acc_T(mode) to the mode's own pilot term p_(T-1), rotating by rotation a turn.
+
+    The plant of the mode answers the term itself. The plant of mode 16-m
+    answers its conjugate and shows that answer conjugated in this mode's
+    accumulator. The mean phase takes a small share out of the deviations.
+    """
+    forward = cmath.exp(-1j * rotation)
+    total = 0j
+    for plant in plants:
+        if plant.mode == mode:
+            taps = sum(tap * forward ** k for k, tap in enumerate(plant.taps, start=1))
+            total += taps / (1 - plant.pole * forward)
+        elif plant.mode == (16 - mode) % 16:
+            backward = forward.conjugate()
+            taps = sum(tap * backward ** k for k, tap in enumerate(plant.taps, start=1))
+            total += (taps / (1 - plant.pole * backward)).conjugate()
+    leak = 2.0 ** -mean_shift
+    deviation = (1 - forward) / (1 - (1 - leak) * forward)
+    return total * deviation * shape_mean / 65536 / 64
+
+
 class Beam:
-    def __init__(self, seed, synchronous=0.0, spread=0.0, free_modes=(), plant=None,
+    def __init__(self, seed, synchronous=0.0, spread=0.0, free_modes=(), plants=(),
                  noise=1.5, amplitude=6000, reference_amplitude=7000, reference_steps=()):
         self.rng = random.Random(seed)
         self.theta = self.rng.uniform(-math.pi, math.pi)
         self.offsets = [synchronous + self.rng.uniform(-spread, spread) for _ in range(16)]
         self.free_modes = list(free_modes)
-        self.plant = plant
+        self.plants = list(plants)
         self.noise = noise
         self.amplitude = amplitude
         self.reference_amplitude = reference_amplitude
@@ -88,12 +110,11 @@ class Beam:
         self.or_glitch = set()
 
     def record_kick(self, kick_turn, samples):
-        if self.plant is None:
-            return
         means = [sum(samples[16 * b:16 * b + 16]) / 16 for b in range(16)]
-        self.kick_content[kick_turn] = sum(
-            means[b] * cmath.exp(-2j * math.pi * self.plant.mode * b / 16)
-            for b in range(16)) / 16
+        for plant in self.plants:
+            self.kick_content[plant.mode, kick_turn] = sum(
+                means[b] * cmath.exp(-2j * math.pi * plant.mode * b / 16)
+                for b in range(16)) / 16
 
     def phases(self, turn):
         values = list(self.offsets)
@@ -101,10 +122,10 @@ class Beam:
             rotation = cmath.exp(1j * (2 * math.pi * tune * turn + phase))
             for b in range(16):
                 values[b] += amplitude * (rotation * cmath.exp(2j * math.pi * mode * b / 16)).real
-        if self.plant is not None:
-            state = self.plant.advance(turn, lambda k: self.kick_content.get(k, 0j))
+        for plant in self.plants:
+            state = plant.advance(turn, lambda k: self.kick_content.get((plant.mode, k), 0j))
             for b in range(16):
-                values[b] += (state * cmath.exp(2j * math.pi * self.plant.mode * b / 16)).real
+                values[b] += (state * cmath.exp(2j * math.pi * plant.mode * b / 16)).real
         return values
 
     def sample(self, count, phase, scale):
@@ -131,7 +152,8 @@ class Beam:
 
 class Case:
     def __init__(self, name, turns, turn_offset, scalars, beam, fir_taps=None, gains=None,
-                 shape=None, timed=(), lms_mode=None, lms_target=None, alternative=False):
+                 shape=None, timed=(), lms_mode=None, lms_target=None, transfer_modes=(),
+                 alternative=False):
         self.name = name
         self.turns = turns
         self.turn_offset = turn_offset
@@ -144,6 +166,7 @@ class Case:
         self.timed = list(timed)
         self.lms_mode = lms_mode
         self.lms_target = lms_target
+        self.transfer_modes = list(transfer_modes)
         self.alternative = alternative
 
     def setup_writes(self):
@@ -244,6 +267,22 @@ def build(case, root):
         reached = lms_error(model, case.lms_mode, target)
         tolerance = max(8, 2 * reached)
 
+    transfer_checks = []
+    rotation = 2 * math.pi * settings.pilot_freq / 65536
+    shape_mean = sum(cm.wrap(value, 16) for value in case.shape) / len(case.shape)
+    for mode in case.transfer_modes:
+        expected = plant_transfer(case.beam.plants, mode, rotation, shape_mean,
+                                  settings.mean_shift)
+        transfer_checks.append((mode, expected))
+    transfer_meta = []
+    for index in range(2):
+        if index < len(transfer_checks):
+            mode, expected = transfer_checks[index]
+            transfer_meta += [(mode, "mode with a resonator transfer"),
+                              (q14(expected), "its transfer {im, re}")]
+        else:
+            transfer_meta += [(NONE, "mode with a resonator transfer"), (0, "its transfer")]
+
     meta = [
         (1, "format version"),
         (case.turns, "turns of samples"),
@@ -264,7 +303,7 @@ def build(case, root):
         (settings.dac_offset, "DAC_OFFSET"),
         (0 if case.beam.reference_steps else 1, "ADC B reference is 16-sample periodic"),
         (reached, "error of the target in the model"),
-    ]
+    ] + transfer_meta
     meta += [(0, "reserved")] * (META_WORDS - len(meta))
     write_hex(os.path.join(folder, "meta.hex"), 32, [w for w, _ in meta], [c for _, c in meta])
     write_hex(os.path.join(folder, "regs.hex"), 48,
@@ -276,7 +315,7 @@ def build(case, root):
     write_hex(os.path.join(folder, "kick.hex"), 14, kicks)
     write_hex(os.path.join(folder, "lms.hex"), 32, model.lms_words())
     write_hex(os.path.join(folder, "corr.hex"), 32, model.corr_words())
-    return results, model, kicks
+    return results, model, kicks, transfer_checks
 
 
 def mid_turn(turn):
@@ -288,7 +327,7 @@ def mid_turn(turn):
 def workload():
     shape = [cm.round_away(32767 * math.sin(math.pi * (i + 0.5) / 16)) for i in range(16)]
     plant = Plant(3, [16], pole=1.01 * cmath.exp(2j * math.pi * 0.09), start=600 + 300j)
-    beam = Beam(101, synchronous=3000, spread=400, plant=plant, free_modes=[
+    beam = Beam(101, synchronous=3000, spread=400, plants=[plant], free_modes=[
         (2, 900, 0.071, 0.4), (5, 600, 0.083, 2.0), (9, 1200, 0.077, -1.1),
         (14, 500, 0.069, 2.7)])
     gains = [q12(6 * cmath.exp(2j * math.pi * m / 7)) for m in range(16)]
@@ -340,11 +379,27 @@ def lms_convergence():
     pilot_step = 5 * 1024
     taps = pilot_transfer_taps(LMS_TRANSFER, pilot_step, 0x4000)
     plant = Plant(LMS_MODE, taps)
-    beam = Beam(404, synchronous=1000, spread=300, plant=plant, free_modes=[
+    beam = Beam(404, synchronous=1000, spread=300, plants=[plant], free_modes=[
         (2, 600, 0.08, 0.3), (7, 500, 0.1, 1.7)])
     scalars = {cm.CTRL: 0xF, cm.LMS_CONFIG: 0xA40, cm.PILOT_AMP: 14189,
                cm.PILOT_FREQ: pilot_step, cm.PILOT_STEP: 0, cm.GAIN_SCALE: 0x1000}
     return Case("lms", 78, 40, scalars, beam, lms_mode=LMS_MODE, lms_target=LMS_TRANSFER)
+
+
+RESONATOR_FREQ = 5 * 1024
+
+
+def lms_resonator():
+    # Mode 3 rings just below the pilot and its mirror further off
+    plants = [
+        Plant(3, [0.5 + 0.35j], pole=0.975 * cmath.exp(2j * math.pi * 0.0768)),
+        Plant(13, [0.45 - 0.4j], pole=0.975 * cmath.exp(2j * math.pi * 0.0715)),
+    ]
+    beam = Beam(808, synchronous=-1500, spread=300, plants=plants, free_modes=[
+        (2, 600, 0.08, 0.3), (6, 500, 0.1, 1.7)])
+    scalars = {cm.CTRL: 0x7, cm.LMS_CONFIG: 0xA40, cm.PILOT_AMP: 14189,
+               cm.PILOT_FREQ: RESONATOR_FREQ, cm.PILOT_STEP: 0}
+    return Case("lms_resonator", 256, 112, scalars, beam, transfer_modes=(3, 13))
 
 
 COMPLEX_MODE = 5
@@ -401,8 +456,8 @@ def saturation():
                 shape=shape)
 
 
-CASES = [workload, phase_wrap, overrange, lms_convergence, complex_gain, setting_change,
-         saturation]
+CASES = [workload, phase_wrap, overrange, lms_convergence, lms_resonator, complex_gain,
+         setting_change, saturation]
 
 
 def main():
@@ -415,11 +470,16 @@ def main():
         case = make()
         if arguments.names and case.name not in arguments.names:
             continue
-        results, model, _ = build(case, arguments.out)
+        results, model, _, transfer_checks = build(case, arguments.out)
         line = "%-16s %3d turns, OVERRANGE %d" % (case.name, case.turns, model.overrange_count)
         if case.lms_mode is not None:
             line += ", LMS_H(%d) %s" % (case.lms_mode, model.transfer[case.lms_mode])
         print(line)
+        for mode, expected in transfer_checks:
+            estimate = complex(*model.transfer[mode]) / 16384
+            print("%16s LMS_H(%d) %.4f%+.4fj, transfer %.4f%+.4fj, error %.1f%% of |H|" % (
+                "", mode, estimate.real, estimate.imag, expected.real, expected.imag,
+                100 * abs(estimate - expected) / abs(expected)))
 
 
 if __name__ == "__main__":

@@ -292,6 +292,55 @@ class LmsTest(unittest.TestCase):
             estimate = complex(*model.transfer[m]) / 16384
             self.assertLess(abs(estimate - transfer), 0.002)
 
+    def test_resonator_plant(self):
+        # Modes 3 and 13 answer the kicks as resonators near the pilot, and
+        # each estimate must reach the answer to its own mode's pilot term.
+        registers = cm.Registers()
+        registers.write(cm.CTRL, 0x7)
+        registers.write(cm.PILOT_AMP, 14189)
+        registers.write(cm.PILOT_FREQ, 5 * 1024)
+        registers.write(cm.LMS_CONFIG, 0xA40)
+        settings = registers.settings()
+        tables = registers.tables()
+        model = cm.CoreModel(0, tables)
+        model.previous_kick_active = True
+        model.previous_kick_pilot = True
+        poles = {3: 0.975 * cmath.exp(2j * math.pi * 0.0768),
+                 13: 0.975 * cmath.exp(2j * math.pi * 0.0715)}
+        couplings = {3: 0.5 + 0.35j, 13: 0.45 - 0.4j}
+        state = {3: 0j, 13: 0j}
+        content = {3: 0j, 13: 0j}
+        for turn in range(400):
+            acc = [(0, 0)] * 16
+            for m in (3, 13):
+                answer = (state[m] + state[16 - m].conjugate()) / 2
+                acc[m] = (cm.round_away(answer.real), cm.round_away(answer.imag))
+            _, phasors = model.pilot_phasors(turn, settings)
+            model.correlate(turn, acc, settings)
+            model.previous_pilot = phasors
+
+            # Kick of turn+1, which the beam answers from turn+2 on
+            _, samples = model.inverse_transform(phasors, tables)
+            means = [sum(samples[16 * b:16 * b + 16]) / 16 for b in range(16)]
+            for m in (3, 13):
+                state[m] = poles[m] * state[m] + couplings[m] * content[m]
+                content[m] = sum(means[b] * cmath.exp(-2j * math.pi * m * b / 16)
+                                 for b in range(16)) / 16
+
+        # A mode's output reaches its kick content as u/32 times the shape gain,
+        # and the accumulator holds half of the answer
+        rotation = cmath.exp(2j * math.pi * 5 / 64)
+        scale = 0x4000 / 65536 / 64
+        for m in (3, 13):
+            mirror = 16 - m
+            transfer = scale * (couplings[m] / (rotation - poles[m])
+                                + couplings[mirror].conjugate()
+                                / (rotation - poles[mirror].conjugate()))
+            estimate = complex(*model.transfer[m]) / 16384
+            with self.subTest(mode=m):
+                self.assertLess(abs(estimate - transfer), 0.05 * abs(transfer),
+                                "estimate %s, transfer %s" % (estimate, transfer))
+
     def test_adaptive_gain(self):
         registers = cm.Registers()
         registers.write(cm.CTRL, 0xF)
