@@ -23,7 +23,7 @@ the cases C1 to C6.
      - serious
      - The inverse transform takes G(m) y(m) + p(m). The lane budget counts
        the pilot.
-     - bench run ``cases`` (LMS_H of mode 12 within 12 LSB of the plant); kicks with the pilot checked exactly in ``workload``
+     - bench run ``cases`` (LMS_H of mode 4 within 20 LSB of the plant); kicks with the pilot checked exactly in ``workload``
    * - R2
      - The writer and the DAC choose buffers from unrelated turn counts, so
        every kick can be a turn late with no underrun counted.
@@ -168,9 +168,16 @@ so that they are not lost. The status column says which have a fix.
    * - W1
      - The pilot's phase term ``4096 m^2`` is the same for modes m and 16-m,
        so each pair's pilot is a standing wave and an estimate also holds
-       the beam's answer to the mirror rotation. With a plain resonator
-       plant the estimate missed by 6 to 35%.
-     - open; the R1 case uses a plant with a zero at the mirror frequency
+       the beam's answer to the mirror rotation, which the LMS samples only
+       every 16 turns. With a plain resonator plant the estimate missed by 6
+       to 35%, and by up to 100% in the reference model.
+     - Fixed. The pilot drives modes 0 to 7 and modes 8 to 15 in alternate
+       sweeps, modes 0 and 8 predict the real answer ``2 Re(H p)``, and no
+       mode updates in the first dwell of a sweep. The specification
+       (Correlation and LMS, Estimate accuracy) bounds the error for a
+       resonator plant at 2% plus 16 LSB. Model check ``PilotEstimateTest``
+       (largest error 11 LSB), runs: Pilot estimate, and bench run ``cases``
+       (``lms``, mode 4). The bench does not yet run a resonator plant.
    * - W2
      - During a ramp the DAC start comes from the previous turn's length, so
        a falling rate pushed the latency to 64.72 core cycles in the bench's

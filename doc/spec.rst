@@ -390,12 +390,31 @@ Pilot
 The pilot phase ``phi`` is one 16-bit accumulator, zero in turn R. For
 every turn T:
 
-- the point ``q_T = ((T - R) >> DWELL) mod 16``;
-- the phasor ``p_T(m) = (PILOT_AMP U[j].re >>> 14, PILOT_AMP U[j].im >>>
-  14)``, with ``j = (phi + 4096 m^2)[15:10]``; the quadratic term spreads the
-  pilot over the bunches rather than into bunch 0 alone;
-- ``p_T(m) = 0`` when ``CTRL.pilot`` is clear;
+- the sweep count ``s_T = (T - R) >> DWELL``, the point ``q_T = s_T mod 16``
+  and the half ``h_T = (s_T >> 4) mod 2``;
+- for the eight modes with ``m[3] = h_T``, the phasor ``p_T(m) = (PILOT_AMP
+  U[j].re >>> 14, PILOT_AMP U[j].im >>> 14)``, with ``j = (phi + 4096
+  m^2)[15:10]``; the quadratic term spreads the pilot over the bunches rather
+  than into bunch 0 alone;
+- ``p_T(m) = 0`` for the other eight modes, and for every mode when
+  ``CTRL.pilot`` is clear;
 - then ``phi = phi + PILOT_FREQ + (q_T - 8) PILOT_STEP`` modulo 2^16.
+
+The halves take turns by whole sweeps of the 16 points. Modes 0 to 7 carry
+the pilot in the first sweep after a relock, modes 8 to 15 in the second, and
+so on. With ``DWELL`` 4 a sweep lasts 256 turns.
+
+The halves keep a mode and its mirror from carrying the pilot together. The
+kick is real, so its content in acc(m) is proportional to ``u(m) +
+conj(u(16-m))``. The term ``4096 m^2`` is the same for m and 16-m, so a
+pilot on both would be a standing wave holding the +w rotation (mode m's
+sideband) and the -w rotation (mode 16-m's sideband) at equal size. The LMS
+samples a mode only every 16 turns, where the -w rotation does not average
+out, and with a plain resonator plant the estimates missed by up to 100%.
+With one of the two driven, acc(m) sees the +w rotation alone, and acc(16-m)
+only its conjugate. Modes 0 and 8 are their own mirrors. Their accumulators
+are real, so their pilot always holds both rotations, and their estimate
+update differs (see Correlation and LMS).
 
 Inverse transform and kick
 --------------------------
@@ -423,11 +442,14 @@ the start of turn T, for all m:
 - ``CORR(m, q_(T-1)) += ((acc_T(m) conj(p_(T-1)(m))) >>> 14)``, part by
   part, each a wrapping 32-bit sum in the pilot RAM.
 
-In the same turns, with ``CTRL.lms`` set, mode ``mu = T mod 16`` updates its
-transfer estimate H (Q1.14, zero after relock):
+In the same turns, with ``CTRL.lms`` set and ``q_(T-1)`` not 0, mode
+``mu = T mod 16`` updates its transfer estimate H (Q1.14, zero after relock).
+With ``p = p_(T-1)(mu)``:
 
-- ``e = acc_T(mu) - sat16((H p_(T-1)(mu)) >>> 14)``, then
-  ``H = sat16(H + ((e conj(p_(T-1)(mu))) >>> (14 + MU_SHIFT)))``;
+- for mu other than 0 and 8, ``e = acc_T(mu) - sat16((H p) >>> 14)``, part
+  by part, then ``H = sat16(H + ((e conj(p)) >>> (14 + MU_SHIFT)))``;
+- for mu = 0 and 8, ``e = acc_T(mu) - (sat16((H p).re >>> 13), 0)``, then
+  ``H = sat16(H + ((e conj(p)) >>> (15 + MU_SHIFT)))``;
 - with ``CTRL.adaptive`` set, ``G(mu) = sat16(((-GAIN_SCALE) conj(H)) >>> 14)``,
   taking effect from the kick of turn T+2.
 
@@ -436,11 +458,60 @@ copy taken at the start of turn T+1, as for the rest of the tail.
 
 Note that the correlation pairs the accumulators of turn T with the pilot
 of the kick that plays during turn T, so H is the beam's answer one turn
-later, turned back by one pilot step. Note also that ``4096 m^2`` is the same
-for modes m and 16-m, so the pilot of each such pair is a standing wave, and
-each estimate also holds the beam's answer to the mirror rotation.
+later, turned back by one pilot step. No mode updates in the first dwell of a
+sweep (``q_(T-1)`` = 0), because the beam is then still settling from the
+jump back to point 0 and, in the half just driven, from the pilot's start.
+The correlations run in those turns too.
+
+Each update of a driven mode takes the fraction ``PILOT_AMP^2 / 2^(28 +
+MU_SHIFT)`` of the estimate's error away (0.75 for a ``PILOT_AMP`` of 14189
+and a ``MU_SHIFT`` of 0), and a mode updates once every 16 turns of its
+half. A mode of the other half has a zero phasor, so its estimate and gain
+stand still.
+
+The accumulators of modes 0 and 8 are real, since their twiddles are, and
+the pilot's answer there is ``2 Re(H p)``. We predict exactly that, and
+halve the step to keep the same loop gain. Each update then corrects only the part of
+the error in line with the pilot, and the part in quadrature is corrected as
+the pilot turns between updates. The pilot phase must therefore move by
+other than a multiple of 180 degrees in 16 turns, which means that the
+phase step of the point (``PILOT_FREQ + (q - 8) PILOT_STEP``) must not be a
+multiple of 2048. Otherwise the quadrature part of the error never shrinks.
+With ``DWELL`` 0 a half lasts 16 turns, so the updates of a mode come 32
+turns apart, and the step must not be a multiple of 1024.
 
 After a relock the LMS gains start as the ``GAIN`` registers.
+
+Estimate accuracy
+~~~~~~~~~~~~~~~~~
+
+The plant's transfer H(m) at the pilot frequency is the ratio
+``acc_T(m) / p_(T-1)(m)`` that the beam settles to under a pilot of fixed
+frequency on mode m alone. For a plain resonator plant, in which mode m's
+state follows ``z_m(T) = a_m z_m(T-1) + c_m x_m(T-1)``, with ``x_m(K)`` mode
+m's content of kick turn K (the mean DAC code of each bucket, transformed
+like the accumulators) and the bunch phases carrying ``Re(z_m e^(2 pi j m b /
+16))``, it is
+
+``H(m) = 16384 (R_m(w) + conj(R_(16-m)(-w))) / 2``, with
+``R_m(w) = c_m k e^(-jw) / (1 - a_m e^(-jw))``,
+
+where ``w = 2 pi PILOT_FREQ / 65536`` and ``k = mean(SHAPE) / 2^21`` is the
+kick content per unit of pilot. A mode without a resonator has ``c = 0``.
+
+With every ``GAIN`` zero, ``CTRL`` at 0x7 (feedback, pilot and LMS, not
+adaptive), ``PILOT_AMP`` 14189, ``PILOT_FREQ`` an odd multiple of 1024,
+``PILOT_STEP`` 0, ``DWELL`` 4 and ``MU_SHIFT`` 0, resonators with ``|a_m|``
+at most 0.95 and no other beam motion, ``|LMS_H(m) - H(m)|`` is at most
+``0.02 |H(m)| + 16``, in LSB of Q1.14. This holds for every mode, resonant
+or not, at every turn from 128 turns after the start of a sweep that drives
+mode m to the end of the sweep after it. The first such window after a relock is turns
+R+128 to R+511 for modes 0 to 7, and R+384 to R+767 for modes 8 to 15. The
+reference model's check, with resonators on modes 0, 3, 5, 8 and 13, stays
+within 11 LSB (model figure, runs: Pilot estimate).
+
+With a larger ``MU_SHIFT`` the estimate averages over more updates and needs
+more sweeps to settle, and the start of each half weighs more on it.
 
 Settings
 --------

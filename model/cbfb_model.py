@@ -333,10 +333,12 @@ class CoreModel:
         return out
 
     def pilot_phasors(self, turn, settings):
-        point = ((turn - self.relock_turn) >> settings.dwell) % PILOT_POINTS
+        sweep = (turn - self.relock_turn) >> settings.dwell
+        point = sweep % PILOT_POINTS
+        half = (sweep // PILOT_POINTS) % 2
         phasors = []
         for m in range(MODES):
-            if not settings.pilot:
+            if not settings.pilot or m // 8 != half:
                 phasors.append((0, 0))
                 continue
             index = ((self.pilot_phase + 4096 * m * m) & 0xFFFF) >> 10
@@ -372,16 +374,26 @@ class CoreModel:
             old = self.corr[m][point]
             self.corr[m][point] = (wrap(old[0] + (product[0] >> 14), 32),
                                    wrap(old[1] + (product[1] >> 14), 32))
-        if not settings.lms:
+
+        # The beam is still settling in the first dwell of a sweep, after the
+        # jump back to point 0 and the pilot's start in the half just driven.
+        if not settings.lms or point == 0:
             return
         mode = turn % 16
         pilot = self.previous_pilot[mode]
         estimate = self.transfer[mode]
         predicted = cmul(estimate, pilot)
-        error = (acc[mode][0] - sat16(predicted[0] >> 14),
-                 acc[mode][1] - sat16(predicted[1] >> 14))
-        update = cmul(error, conj(pilot))
         shift = 14 + settings.mu_shift
+
+        # Modes 0 and 8 are their own mirrors and their accumulators are
+        # real, so the prediction is 2 Re(H p) and the step is halved.
+        if mode % 8 == 0:
+            predicted = (sat16(predicted[0] >> 13), 0)
+            shift += 1
+        else:
+            predicted = (sat16(predicted[0] >> 14), sat16(predicted[1] >> 14))
+        error = (acc[mode][0] - predicted[0], acc[mode][1] - predicted[1])
+        update = cmul(error, conj(pilot))
         estimate = (sat16(estimate[0] + (update[0] >> shift)),
                     sat16(estimate[1] + (update[1] >> shift)))
         self.transfer[mode] = estimate

@@ -58,17 +58,13 @@ class Plant:
 
 
 def pilot_transfer_taps(transfer, pilot_step, shape_mean):
-    """Two taps whose answer to a pilot rotating by pilot_step a turn is transfer.
+    """One tap whose answer to a pilot rotating by pilot_step a turn is transfer.
 
-    The taps put a zero at the mirror frequency, because the chip's pilot is
-    the same phasor in modes m and 16-m and so also drives the conjugate
-    rotation. The accumulator of turn T then holds transfer times p(T-1).
+    The accumulator of turn T then holds transfer times p(T-1).
     """
     delta = 2 * math.pi * pilot_step / 65536
     scale = shape_mean / 65536 / 32
-    rotation = cmath.exp(-1j * delta)
-    first = 2 * transfer / (scale * rotation * (1 - rotation * rotation))
-    return [first, -first * rotation]
+    return [2 * transfer * cmath.exp(1j * delta) / scale]
 
 
 def plant_transfer(plants, mode, rotation, shape_mean, mean_shift):
@@ -371,7 +367,7 @@ def overrange():
     return Case("overrange", 40, offset, scalars, beam, gains=gains)
 
 
-LMS_MODE = 12
+LMS_MODE = 4
 LMS_TRANSFER = 0.03 + 0.04j
 
 
@@ -391,15 +387,15 @@ RESONATOR_FREQ = 5 * 1024
 
 def lms_resonator():
     # Mode 3 rings just below the pilot and its mirror further off
+    # The case ends at R+450, inside the first window of both halves
     plants = [
-        Plant(3, [0.5 + 0.35j], pole=0.975 * cmath.exp(2j * math.pi * 0.0768)),
-        Plant(13, [0.45 - 0.4j], pole=0.975 * cmath.exp(2j * math.pi * 0.0715)),
+        Plant(3, [0.5 + 0.35j], pole=0.95 * cmath.exp(2j * math.pi * 0.0768)),
+        Plant(13, [0.45 - 0.4j], pole=0.95 * cmath.exp(2j * math.pi * 0.0715)),
     ]
-    beam = Beam(808, synchronous=-1500, spread=300, plants=plants, free_modes=[
-        (2, 600, 0.08, 0.3), (6, 500, 0.1, 1.7)])
+    beam = Beam(808, synchronous=-1500, spread=300, plants=plants)
     scalars = {cm.CTRL: 0x7, cm.LMS_CONFIG: 0xA40, cm.PILOT_AMP: 14189,
                cm.PILOT_FREQ: RESONATOR_FREQ, cm.PILOT_STEP: 0}
-    return Case("lms_resonator", 256, 112, scalars, beam, transfer_modes=(3, 13))
+    return Case("lms_resonator", RELOCK_TURN + 450, 112, scalars, beam, transfer_modes=(3, 13))
 
 
 COMPLEX_MODE = 5

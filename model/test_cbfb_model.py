@@ -268,24 +268,28 @@ class LmsTest(unittest.TestCase):
 
     def test_estimate_converges(self):
         # Feed accumulators that answer the pilot with a set transfer h and
-        # check that each mode's estimate reaches it.
+        # check that each mode's estimate reaches it. With DWELL 1 the halves
+        # of the modes take turns every 32 turns. The accumulators of modes 0
+        # and 8 are real and hold both rotations.
         registers = cm.Registers()
         registers.write(cm.CTRL, 0x7)
         registers.write(cm.PILOT_AMP, 12000)
         registers.write(cm.PILOT_FREQ, 5 * 1024)
-        registers.write(cm.LMS_CONFIG, 0xA40)
+        registers.write(cm.LMS_CONFIG, 0xA10)
         settings = registers.settings()
         model = cm.CoreModel(0, registers.tables())
         transfer = complex(0.3, -0.2)
         model.previous_kick_active = True
         model.previous_kick_pilot = True
-        for turn in range(16 * 12):
-            _, phasors = model.pilot_phasors(turn, settings)
+        for turn in range(16 * 40):
+            point, phasors = model.pilot_phasors(turn, settings)
             model.previous_pilot = phasors
-            model.previous_point = 0
+            model.previous_point = point
             acc = []
             for m in range(16):
                 response = transfer * complex(*phasors[m])
+                if m % 8 == 0:
+                    response = 2 * response.real
                 acc.append((int(round(response.real)), int(round(response.imag))))
             model.correlate(turn + 1, acc, settings)
         for m in range(16):
@@ -294,7 +298,9 @@ class LmsTest(unittest.TestCase):
 
     def test_resonator_plant(self):
         # Modes 3 and 13 answer the kicks as resonators near the pilot, and
-        # each estimate must reach the answer to its own mode's pilot term.
+        # each estimate must come within the specification's bound of the
+        # answer to its own mode's pilot term at turn 400, which lies in the
+        # first window of both halves.
         registers = cm.Registers()
         registers.write(cm.CTRL, 0x7)
         registers.write(cm.PILOT_AMP, 14189)
@@ -305,8 +311,8 @@ class LmsTest(unittest.TestCase):
         model = cm.CoreModel(0, tables)
         model.previous_kick_active = True
         model.previous_kick_pilot = True
-        poles = {3: 0.975 * cmath.exp(2j * math.pi * 0.0768),
-                 13: 0.975 * cmath.exp(2j * math.pi * 0.0715)}
+        poles = {3: 0.95 * cmath.exp(2j * math.pi * 0.0768),
+                 13: 0.95 * cmath.exp(2j * math.pi * 0.0715)}
         couplings = {3: 0.5 + 0.35j, 13: 0.45 - 0.4j}
         state = {3: 0j, 13: 0j}
         content = {3: 0j, 13: 0j}
@@ -315,9 +321,10 @@ class LmsTest(unittest.TestCase):
             for m in (3, 13):
                 answer = (state[m] + state[16 - m].conjugate()) / 2
                 acc[m] = (cm.round_away(answer.real), cm.round_away(answer.imag))
-            _, phasors = model.pilot_phasors(turn, settings)
+            point, phasors = model.pilot_phasors(turn, settings)
             model.correlate(turn, acc, settings)
             model.previous_pilot = phasors
+            model.previous_point = point
 
             # Kick of turn+1, which the beam answers from turn+2 on
             _, samples = model.inverse_transform(phasors, tables)
@@ -338,7 +345,7 @@ class LmsTest(unittest.TestCase):
                                 / (rotation - poles[mirror].conjugate()))
             estimate = complex(*model.transfer[m]) / 16384
             with self.subTest(mode=m):
-                self.assertLess(abs(estimate - transfer), 0.05 * abs(transfer),
+                self.assertLessEqual(abs(estimate - transfer), 0.02 * abs(transfer) + 16 / 16384,
                                 "estimate %s, transfer %s" % (estimate, transfer))
 
     def test_adaptive_gain(self):
@@ -350,9 +357,140 @@ class LmsTest(unittest.TestCase):
         model.previous_kick_active = True
         model.previous_kick_pilot = True
         model.previous_pilot = [(0, 0)] * 16
+        model.previous_point = 1
         model.transfer[4] = (1000, -600)
         model.correlate(4, [(0, 0)] * 16, settings)
         self.assertEqual(model.lms_gain[4], (-500, -300))
+
+
+# Plain resonator plant
+
+class Resonator:
+    """One beam mode's answer to the kicks, z(T) = pole z(T-1) + tap x(T-1).
+
+    x(K) is the mode's content of kick turn K (the mean DAC code of each
+    bucket, transformed like the accumulators), and the bunch phases carry
+    Re(z(T) e^(2 pi j m b / 16)) in angle units.
+    """
+
+    def __init__(self, mode, tune, radius, tap):
+        self.mode = mode
+        self.pole = radius * cmath.exp(2j * math.pi * tune)
+        self.tap = tap
+        self.state = 0j
+
+    def answer(self, omega, scale):
+        rotation = cmath.exp(-1j * omega)
+        return self.tap * scale * rotation / (1 - self.pole * rotation)
+
+
+def resonator_plants():
+    # Modes 3 and 13 both resonant, mode 5 without its mirror, and the two
+    # modes that are their own mirrors
+    return [Resonator(3, 0.08, 0.95, 1.0), Resonator(13, 0.08, 0.95, 1.0),
+            Resonator(5, 0.075, 0.9, 0.8j), Resonator(0, 0.085, 0.93, 0.7),
+            Resonator(8, 0.07, 0.95, -0.6 + 0.3j)]
+
+
+def plant_transfer(plants, mode, omega, scale):
+    """acc_T(mode) / p_(T-1)(mode) for a pilot turning by omega a turn.
+
+    Accumulator m holds z_m / 2 and the conjugate of z_(16-m) / 2, and kick
+    content (16-m) is the conjugate of content m.
+    """
+    total = 0j
+    for plant in plants:
+        if plant.mode == mode:
+            total += plant.answer(omega, scale) / 2
+        if plant.mode == (16 - mode) % 16:
+            total += plant.answer(-omega, scale).conjugate() / 2
+    return total
+
+
+def run_resonators(plants, turns, registers, seed=41):
+    """Close the loop of the model through the plants from relock turn 0.
+
+    Returns each turn's LMS_H estimates, in Q1.14 units.
+    """
+    rng = random.Random(seed)
+    settings = registers.settings()
+    tables = registers.tables()
+    model = cm.CoreModel(0, tables)
+    content = {}
+    estimates = []
+    for turn in range(turns):
+        for plant in plants:
+            previous = content.get((plant.mode, turn - 1), 0j)
+            plant.state = plant.pole * plant.state + plant.tap * previous
+        phases = [0.0] * 16
+        for plant in plants:
+            for b in range(16):
+                phases[b] += (plant.state * cmath.exp(2j * math.pi * plant.mode * b / 16)).real
+        a_words = []
+        b_words = []
+        for n in range(256):
+            angle = 2 * math.pi * n / 16 + 0.3
+            bunch_phase = phases[n // 16] / UNITS_PER_RADIAN
+            a_words.append(cm.round_away(6000 * math.cos(angle + bunch_phase)
+                                         + rng.gauss(0, 1.5)) & 0x3FFF)
+            b_words.append(cm.round_away(7000 * math.cos(angle)) & 0x3FFF)
+        result = model.process_turn(turn, a_words, b_words, settings, settings, tables)
+        means = [sum(result.samples[16 * b:16 * b + 16]) / 16 for b in range(16)]
+        for plant in plants:
+            content[(plant.mode, result.kick_turn)] = sum(
+                means[b] * cmath.exp(-2j * math.pi * plant.mode * b / 16) for b in range(16)) / 16
+        estimates.append([complex(*h) for h in model.transfer])
+    return estimates
+
+
+def estimate_errors(plants, mu_shift=0, pilot_freq=5120, cycles=1):
+    """Worst |LMS_H - H| of each mode in the last of some 512-turn cycles,
+    over the turns where the specification bounds it (from 128 turns into
+    the mode's half to the end of the half after it), with |H|, both in LSB
+    of Q1.14."""
+    registers = cm.Registers()
+    registers.write(cm.CTRL, 0x7)
+    registers.write(cm.PILOT_AMP, 14189)
+    registers.write(cm.PILOT_FREQ, pilot_freq)
+    registers.write(cm.LMS_CONFIG, 0xA40 | mu_shift)
+    scale = sum(registers.tables().shape) / 16 / 65536 / 32
+    omega = 2 * math.pi * pilot_freq / 65536
+    turns = 512 * cycles
+    estimates = run_resonators(plants, turns, registers)
+    errors = {}
+    for m in range(16):
+        transfer = 16384 * plant_transfer(plants, m, omega, scale)
+        start = turns - 512 + 128 + 256 * (m // 8)
+        worst = max(abs(estimates[turn][m] - transfer) for turn in range(start, min(start + 384, turns)))
+        errors[m] = (worst, abs(transfer))
+    return errors
+
+
+class PilotEstimateTest(unittest.TestCase):
+
+    def test_halves(self):
+        registers = cm.Registers()
+        registers.write(cm.CTRL, 0x2)
+        registers.write(cm.PILOT_AMP, 10000)
+        registers.write(cm.LMS_CONFIG, 0xA41)
+        settings = registers.settings()
+        model = cm.CoreModel(5, registers.tables())
+        driven = []
+        for turn in range(5, 5 + 1024):
+            _, phasors = model.pilot_phasors(turn, settings)
+            driven.append([m for m in range(16) if phasors[m] != (0, 0)])
+        self.assertEqual(driven[0], list(range(8)))
+        self.assertEqual(driven[255], list(range(8)))
+        self.assertEqual(driven[256], list(range(8, 16)))
+        self.assertEqual(driven[511], list(range(8, 16)))
+        self.assertEqual(driven[512], list(range(8)))
+
+    def test_plain_resonators(self):
+        # The accuracy that the specification states for a plain resonator
+        # plant: within 2% of |H| plus 16 LSB
+        for m, (error, size) in estimate_errors(resonator_plants()).items():
+            with self.subTest(mode=m):
+                self.assertLessEqual(error, 0.02 * size + 16)
 
 
 if __name__ == "__main__":

@@ -122,7 +122,7 @@ the run was made from.
      - 62,958 (synthesis); 1.19 mm2 of cells, 42.3%
      - release_run.rst
    * - 11
-     - 07bc309
+     - 1123df2
      - pad filler test layout through the kit's DRC deck, no design layout
      - n/a
      - n/a
@@ -131,3 +131,13 @@ the run was made from.
      - Cnt.b and TV2.b on 7 abutting pad pairs, none with a 1 um filler
      - n/a
      - pad_filler.rst
+   * - 12
+     - see record
+     - reference model, bench (12 runs) and synthesis with the pilot halves
+     - -0.58 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,706 (synthesis)
+     - pilot_estimate.rst

@@ -90,7 +90,6 @@ signal wires on TopMetal2, because the kit's pad and bond pad cells draw
 those shapes there. The floorplan check stands in for it, holding the
 router's signal layers to Metal1 to TopMetal1.
 
-Weaknesses W1 (the pilot's standing wave for mode pairs) and W3 (a
-`LANE_ENABLE` write in mid-turn taking effect a turn late in one probe) are
-open in the design review. The kit's extra DRC rules are not run, since the
-design has over 10,000 cells.
+Weakness W3 (a `LANE_ENABLE` write in mid-turn taking effect a turn late in
+one probe) is open in the design review. The kit's extra DRC rules are not
+run, since the design has over 10,000 cells.
