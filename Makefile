@@ -63,6 +63,9 @@ placed: $(BUILD)/placed.odb
 # Clock trees, routing, fill, GDS and ECO
 include flow/back_end.mk
 
+# Hand-off views
+include flow/handoff.mk
+
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
 

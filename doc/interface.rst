@@ -118,6 +118,24 @@ the value at each later rising edge is the next sample. A lane reset never
 moves this numbering. A kick sample is launched on a rising edge of
 ``adca_dco`` and is valid around the next rising edge of ``dac_clk``.
 
+Test pins
+---------
+
+``scan_mode`` and ``scan_en`` belong to the tester and are tied low in use.
+With ``scan_mode`` high every clock is taken from ``core_clk`` and every
+reset comes straight from ``rst_n``, and ``scan_out`` carries the end of each
+chain. With ``scan_mode`` low, ``scan_out`` is 0 in every cycle.
+
+``scan_en`` shifts the chains. If it is raised while ``scan_mode`` is low, the
+SRAMs take no access while it is high: no word is read or written. It also
+holds open the clock gates of the ``FIR_TAP``, ``GAIN`` and ``SHAPE`` tables,
+so that every entry takes the data of the last write packet on each core
+cycle. Other registers keep their values. After such an episode the tables
+must be written again and the core relocked (a core datapath reset), and the
+kicks are undefined until the history has refilled. A relock sweep that falls
+while ``scan_en`` is high leaves the model and pilot RAMs as they were, so
+``LMS_H`` and ``LMS_GAIN`` keep the values that they had before.
+
 Control lane
 ============
 
@@ -155,11 +173,26 @@ ignored.
 
 A soft reset packet resets the parts whose bits are set in data[3:0]: bit 0
 the core datapath, bit 1 the ADC A lane, bit 2 the ADC B lane and bit 3 the
-DAC lane. The address is ignored. The resets are asserted within four
-``ctl_clk`` cycles after the check code byte and held for 64 ``ctl_clk``
-cycles. A soft reset packet that arrives while one is held adds its bits and
-restarts the 64 cycles. Writes and reads are accepted during a soft reset
-(the register file is not reset by it).
+DAC lane. The address is ignored. The resets are asserted at the third
+rising edge of ``ctl_clk`` after the one that captures the low nibble of the
+check code byte, and they are requested for 64 ``ctl_clk`` cycles from there.
+Each part then leaves reset at the second rising edge of its own clock after
+the request ends (``core_clk`` for the core datapath, the lane's DCO for an
+ADC lane and ``adca_dco`` for the DAC lane). A soft reset packet that arrives
+while one is held adds its bits and restarts the 64 cycles. Writes and reads
+are accepted during a soft reset (the register file is not reset by it).
+
+The ADC FIFOs are held in reset with the core datapath, and each leaves reset
+at the second rising edge of its lane's DCO after the core datapath has. A
+lane writes each sample into its FIFO at the DCO rising edge after the one
+that captured it. A write that finds the FIFO held in reset, including the
+write at the edge at which the FIFO leaves reset, is dropped and counted in
+``ADCA_GAPS`` or ``ADCB_GAPS``. A lane in its own reset captures nothing, and
+its first capture after that reset is at the next DCO rising edge. For
+example, a core datapath reset alone at 100 MHz sampling adds 130 to 132
+to each counter: 128 for the 64 ``ctl_clk`` cycles, up to two for the core's
+synchronizer and two for the FIFO's. The same rule holds after ``rst_n``, with
+the lane counting from the release of its own synchronizer.
 
 Requests cross to the core through a 4-word FIFO. A packet that finds the
 FIFO full is dropped and counts in ``CMD_ERRORS``. At the core's rate this
@@ -373,12 +406,12 @@ Readback
      - ``ADCA_GAPS``
      - [15:0]
      - ADCA_DCO
-     - ADC A words dropped at a full FIFO
+     - ADC A words dropped at a full FIFO or while the FIFO is held in reset
    * - 0x0150
      - ``ADCB_GAPS``
      - [15:0]
      - ADCB_DCO
-     - ADC B words dropped at a full FIFO
+     - ADC B words dropped at a full FIFO or while the FIFO is held in reset
    * - 0x1000 + 8m
      - ``LMS_H`` m = 0..15
      - [31:16] im, [15:0] re

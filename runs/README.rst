@@ -141,3 +141,13 @@ the run was made from.
      - n/a
      - 64,706 (synthesis)
      - pilot_estimate.rst
+   * - 13
+     - 07bc309 and the bench changes in the record
+     - sign-off design, bench and mutants with the scan_en and reset-drop checks: 25 of 30 over all modules, 16 of 20 in control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run.rst

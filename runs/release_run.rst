@@ -139,3 +139,85 @@ but not the surviving mutant in the slip's distance, whose parity error
 cancels between the two distances it subtracts. The seven survivors are
 named in the pending row for the mutant check.
 
+
+Run 13: mutant check with the scan_en and reset-drop checks
+===========================================================
+
+Commit 07bc309 with the bench changes below, sign-off
+``--only design,bench,mutants``. On the commit alone the check drew the same
+30 mutants as run 10 and caught 23. Two of the seven survivors change
+something that a port can show, once the interface says what to expect:
+
+- The model RAM's enable without its ``scan_en`` term writes the RAM while
+  ``scan_en`` is high. The interface now says what ``scan_en`` does with
+  ``scan_mode`` low (Test pins). Run ``dco_stop`` ends with ``scan_en`` high
+  over a core datapath reset and its relock sweep, reads back ``LMS_H`` and
+  ``LMS_GAIN`` of every mode, writes the tables again and checks the kicks
+  after a relock. The mutant's sweep writes the clobbered ``GAIN`` table into
+  ``LMS_GAIN`` (it read 1 for every mode, against the case's gains).
+- The core reset synchronizer's first flop without a reset releases the core
+  one ``core_clk`` edge early, so the ADC FIFOs leave reset up to one DCO edge
+  early and drop one sample fewer. The interface now gives the soft reset's
+  first and last cycle and the rule for the samples dropped while a FIFO is
+  held in reset. A new monitor (``tb/gap_model.sv``) decodes the soft resets
+  at the control pins, models the synchronizers and counts the drops, and run
+  ``soft_resets`` compares ``ADCA_GAPS`` and ``ADCB_GAPS`` with it after each
+  core and full-mask reset (lane resets alone are left out, because the other
+  lane's FIFO then fills while the core waits). The mutant failed at three
+  of the six resets::
+
+    ERROR soft reset 0001: ADCA_GAPS and ADCB_GAPS rose by 130 and 130, expected 130 and 131
+
+A third monitor checks ``scan_out`` in every cycle while ``scan_mode`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Run 10
+     - Run 13
+     - Bar
+   * - all modules
+     - 23 of 30
+     - 25 of 30
+     - 26
+   * - control logic
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+Every bench run passed, the longest (``cases``) in 1.9 s. The bar over all
+modules is still missed. No port shows what the five survivors change:
+
+- scan-out gate, ``scan_mode`` inverted at the AND: the other input is the
+  chain end, which the RTL ties low, so the output is 0 in every state
+- ADC A slip distance, bit 0 of the lane's count stuck at 1: the slip
+  subtracts two distances whose counts are two ADC A edges apart, so their
+  low bits are always equal. Stops of 150, 151 and 152 periods in
+  ``dco_slip`` all pass with the mutant. A second reload inside those edges
+  would break the symmetry, but the core holds a second request until the
+  lane has delivered a word.
+- ADC B FIFO, read-pointer synchronizer's first flop without a reset: while
+  the write side is in reset the read side is too, or it is out of reset
+  with an empty FIFO, so the pointer that this flop samples at the two
+  release edges is always 0
+- status lane, local response taken regardless of the response FIFO and the
+  busy frame: a local read is decided only when no read is pending, which is
+  after the previous frame has ended, and both FIFOs of the request path are
+  reset only by ``rst_n``
+- scheduler rank, bit 2 stuck at 0: it needs five clients requesting at
+  once. A probe over all twelve runs, the rate sweep included, never saw
+  more than four (clients 4 to 7), because the tail and the pilot finish
+  before the inverse transform, the older taps and the LMS start their turn.
+
+Three weaknesses of the bench came up. With ``+verilator+rand+reset+2`` the
+random start could leave ``rst_n`` low, so that its fall at 1 ns was no edge
+and nothing was reset. ``rst_n`` now starts high. With seed 7 the reset
+bypass cell's output keeps its random start value until an input changes,
+which leaves the core out of reset during ``rst_n`` and fires a mode filter
+assertion at 7 ns (seeds 3 and 5 of the runs are clear). With seed 1,
+``chip_resets`` finds no point to release ``rst_n`` in the asked order. Both
+are left as they are. In ``chip_resets`` the release with ADC A first loses
+ADC A's sample 0 in its FIFO, and ADC B then drops about 250 words while the
+core waits a turn for ADC A's next turn start, so that the first lock comes a
+turn late. The interface allows this.

@@ -73,6 +73,7 @@ result. Build results go under `build/`.
 | `make placed` | floorplan, scan swap, grid, placement, scan stitching, detailed placement |
 | `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the ECO stage |
 | `make checks` | the reset, scan flush and flat timing checks |
+| `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the ECO database (GDS, LEF abstract, Liberty models at the three corners, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
 | `make signoff` | everything from synthesis to the ECO's GDS, then the sign-off command and the checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`.
