@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include checks/checks.mk
+include doc/doc.mk
 
 DESIGN := cbfb_chip
 BUILD := build/$(DESIGN)

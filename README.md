@@ -58,6 +58,7 @@ own record of the main figures is `runs/signoff.csv`.
 - [Specification](doc/spec.rst): processing, clocks, resets, floorplan and budgets.
 - [Interface](doc/interface.rst): pins, packets, registers and where requests meet.
 - [Design review](doc/design_review.rst): the plan's faults and the tests that cover them.
+- [Integration notes](doc/integration.rst): pinout, board timing, resets, scan, supplies, keep-out and lane skews.
 - [Tools](tools/README.rst): the tools that run each step, and their versions.
 
 ## Building and testing
@@ -75,6 +76,7 @@ result. Build results go under `build/`.
 | `make checks` | the reset, scan flush and flat timing checks |
 | `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the ECO database (GDS, LEF abstract, Liberty models at the three corners, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
 | `make signoff` | everything from synthesis to the ECO's GDS, then the sign-off command and the checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make integration-tables RUN=N` | the generated tables of the integration notes, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`.
 
