@@ -188,8 +188,17 @@ so that they are not lost. The status column says which have a fix.
        turn and fails above 64 core cycles; it reads 63.93.
    * - W3
      - A ``LANE_ENABLE`` write in mid-turn took effect one turn later than
-       expected at 100 MHz in one bench probe. The cause is not known.
-     - open; the bench forces relocks with a core soft reset instead
+       expected at 100 MHz in one bench probe.
+     - Cause found, no RTL change. Every lane takes the bit at its own apply
+       edge, and a write is never late when it arrives 272 ns (100 MHz) or
+       345 ns (64 MHz) before it. The only turn that comes late is the relock
+       after an ADC lane is enabled again. The hunting core kept the other lane's old
+       turn start at the head of its FIFO, so the first pairing meets a gap
+       and the core relocks at the turn after the lane's first. The
+       interface gives both rules (section Lane enables). Bench run
+       ``lane_enable`` writes each lane bit at five points of a turn at 100
+       and 64 MHz and checks the kick turns, the relock turn, ``RELOCKS``,
+       the lane's gap count and the underruns.
    * - W4
      - Lock loss does not invalidate the kick buffer. While the core stays
        unlocked the published count stands still, and 16 turns later the

@@ -318,9 +318,86 @@ Settings
 ``PILOT_FREQ``, ``PILOT_STEP`` and ``GAIN_SCALE`` take effect at the next
 turn start, as the specification's Settings section defines. ``FIR_TAP``,
 ``GAIN`` and ``SHAPE`` act from their next use, and from the second kick
-turn after the write at the latest. ``LANE_ENABLE`` crosses to each DCO
-domain and takes effect at that lane's next turn boundary. A read returns
-the value last written, whether or not it has taken effect.
+turn after the write at the latest. ``LANE_ENABLE`` takes effect at each
+lane's own turn boundary, as the next section gives. A read returns the value
+last written, whether or not it has taken effect.
+
+Lane enables
+------------
+
+Each bit of ``LANE_ENABLE`` crosses by handshake into the DCO domain of its
+lane, and the lane takes the new value on one DCO rising edge of each turn,
+its apply edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Apply edge
+     - From that edge on, when disabled
+   * - ADC A, ADC B
+     - the lane's DCO edge that captures sample 0 of a turn
+     - the lane writes no sample into its FIFO
+   * - DAC
+     - the ``adca_dco`` edge four periods before the one that launches
+       sample 0 of a kick turn (ADC A count ``256 tau + S - 4``, with S the
+       start position of the specification's Kick buffer and DAC lane
+       section)
+     - every sample of the kick turn is code 0, and no underrun is counted
+
+A write arrives on the ``ctl_clk`` rising edge that captures the low nibble
+of its check code byte. It then takes two ``ctl_clk`` cycles to the request
+FIFO, four to five core cycles through the FIFO and the write stage, and a
+handshake that the core repeats without pause, once every four to six core
+cycles plus four to six DCO cycles. With T_CTL, T_CORE and T_DCO the periods
+of ``ctl_clk``, the core clock and the lane's DCO (``adca_dco`` for the DAC
+lane), a write takes effect:
+
+- at an apply edge that comes at least 2 T_CTL + 14 T_CORE + 13 T_DCO after
+  it arrives;
+- at the next one, a turn later, if it arrives less than 2 T_CTL + 5 T_CORE +
+  3 T_DCO before that apply edge;
+- at either of the two in between, as the clock phases fall.
+
+.. list-table:: Window in which the turn is free
+   :header-rows: 1
+
+   * - DCO
+     - Arrival before the apply edge
+   * - 100 MHz
+     - 106 to 272 ns (11 to 27 samples)
+   * - 64 MHz
+     - 123 to 345 ns (8 to 22 samples)
+
+The upper limit allows each synchronizer one late cycle, which the RTL never
+takes, so in simulation the turn changes within a narrower part of the
+window. Only a write that arrives within the last 27 samples before an apply
+edge can miss it.
+
+An ADC lane that writes no word from sample 0 of turn N on leaves the core's
+last whole turn as the one that ends before that sample. Kick turn N is then
+the last one published if ``TURN_OFFSET`` is 0, and kick turn N-1 otherwise.
+The core loses lock 64 core cycles after the lane's last word, and the kicks
+that follow go out as zero and count as underruns, as after any lock loss.
+The gap counter of a disabled lane stays still.
+
+An ADC lane enabled again writes from sample 0 of its turn M on, but the
+core relocks only at turn M+1. While it was hunting, the core held the other
+lane's next turn-start word at the head of that lane's FIFO, which filled
+and then dropped words. The first pairing takes that old word with sample 0
+of turn M and loses lock at the gap bit eight pairs later, and the core
+locks at the following turn start. With ``TURN_OFFSET`` below 8 the first
+pairing reaches its relock pair before the gap, so ``RELOCKS`` counts two
+relocks for the one enable. The kicks then follow the relock at M+1 as the
+specification's Timebase and relock section gives.
+
+For example, at 100 MHz with ``TURN_OFFSET`` 24, a write of 0x6 that arrives
+300 ns before ADC A captures sample 0 of turn 61 stops ADC A from turn 61, and
+kick turn 60 is the last one sent. A write of 0x7 that arrives 300 ns before
+sample 0 of turn 64 starts the lane again from turn 64, and the core relocks
+at turn 65. A disabled DAC lane only silences the kicks, so kick turns that
+the core publishes meanwhile are never counted as underruns, and the lane
+plays normally from the kick turn at whose apply edge it is enabled again.
 
 Readback
 --------
@@ -450,6 +527,9 @@ Where requests meet
        used from the next turn start
    * - Two writes to one setting before a turn start
      - the last one is used
+   * - A ``LANE_ENABLE`` write near a lane's turn boundary
+     - it takes effect at that boundary or at the next one, as the window in
+       the section Lane enables gives
    * - A write to a table while the core uses it
      - each use reads the value standing at that moment
    * - A read of a counter while it steps

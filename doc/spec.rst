@@ -209,6 +209,11 @@ when any of these happens:
 When lock is lost, the bucket being filled and any bucket not yet through
 the phase detector are dropped.
 
+While one lane is stopped or disabled, the hunting core keeps the other
+lane's turn-start word at the head of its FIFO, which fills and then drops
+words. The first pairing after the lane returns takes that old word and meets
+the gap, so the relock comes at the turn start after it.
+
 The pairing of A and B samples can differ by one sample between starts,
 because the two DCOs have unrelated phase. The notch removes the resulting
 constant phase.

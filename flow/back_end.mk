@@ -15,7 +15,7 @@ export CTS_ARGS
 # The back-end stages run on 8 threads. The setting is private so that a
 # rebuild of the placed design keeps its own.
 BACK_END_TARGETS := $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb $(BUILD)/final.def \
-  $(BUILD)/eco_func.odb $(BUILD)/eco_func.def $(BUILD)/eco.odb $(BUILD)/eco.def \
+  $(BUILD)/eco_shift.odb $(BUILD)/eco_shift.def $(BUILD)/eco.odb $(BUILD)/eco.def \
   $(BUILD)/final_clocks_slow.rpt $(BUILD)/final_clocks_fast.rpt
 $(BACK_END_TARGETS): private THREADS = 8
 
@@ -58,19 +58,21 @@ gds: $(BUILD)/final.gds
 clock-report: $(BUILD)/final_clocks_slow.rpt $(BUILD)/final_clocks_fast.rpt
 back-end: gds clock-report
 
-# ECO on the routed database: incremental repair and routing, first in the
-# functional mode, then in scan shift
-$(BUILD)/eco_func.odb $(BUILD)/eco_func.def &: flow/eco.tcl $(BACK_END_COMMON) $(BUILD)/final.odb
-	ECO_FROM=final ECO_TO=eco_func $(PNR_RUN) -log $(BUILD)/eco_func.log flow/eco.tcl
+# ECO on the routed database: incremental repair and routing, first in scan
+# shift, then in the functional mode, whose setup repair must come last (run
+# 16: shift's hold buffers on the pilot RAM's write data took functional
+# setup from +0.10 to -0.20 ns)
+$(BUILD)/eco_shift.odb $(BUILD)/eco_shift.def &: flow/eco.tcl $(BACK_END_COMMON) constraints/shift.sdc $(BUILD)/final.odb
+	ECO_FROM=final ECO_TO=eco_shift SDC_FILE=$(abspath constraints/shift.sdc) $(PNR_RUN) -log $(BUILD)/eco_shift.log flow/eco.tcl
 
-$(BUILD)/eco.odb $(BUILD)/eco.def &: flow/eco.tcl $(BACK_END_COMMON) constraints/shift.sdc $(BUILD)/eco_func.odb
-	ECO_FROM=eco_func ECO_TO=eco SDC_FILE=$(abspath constraints/shift.sdc) $(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl
+$(BUILD)/eco.odb $(BUILD)/eco.def &: flow/eco.tcl $(BACK_END_COMMON) $(BUILD)/eco_shift.odb
+	ECO_FROM=eco_shift ECO_TO=eco $(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl
 
 eco: $(BUILD)/eco.odb
 eco-gds: $(BUILD)/eco.gds
 
 clean-back-end:
-	rm -f $(BUILD)/{cts,route,final,eco_func,eco}.{odb,def} $(BUILD)/{final,eco}.gds $(BUILD)/{final,eco_func,eco}.{v,spef} \
-	  $(BUILD)/{cts,cts_hold_shift,cts_hold_func,route,finish,eco_func,eco,final_clocks_slow,final_clocks_fast}.log \
+	rm -f $(BUILD)/{cts,route,final,eco_shift,eco}.{odb,def} $(BUILD)/{final,eco}.gds $(BUILD)/{final,eco_shift,eco}.{v,spef} \
+	  $(BUILD)/{cts,cts_hold_shift,cts_hold_func,route,finish,eco_shift,eco,final_clocks_slow,final_clocks_fast}.log \
 	  $(BUILD)/*_timing.rpt $(BUILD)/final_clocks_*.rpt $(BUILD)/cts_tree.rpt \
 	  $(BUILD)/route_{congestion,drc,antennas}.rpt $(BUILD)/final_{drc,antennas}.rpt

@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] back_end.tcl]
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 open_stage $stage [list $corner]
-if {[file exists $build_dir/$stage.spef]} {
+if {[file exists $build_dir/${stage}_$corner.spef]} {
+  read_spef $build_dir/${stage}_$corner.spef
+} elseif {[file exists $build_dir/$stage.spef]} {
   read_spef $build_dir/$stage.spef
 } elseif {[design_is_routed]} {
   extract_parasitics -for_timing
