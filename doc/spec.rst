@@ -853,16 +853,17 @@ The die is square, 2480 um on a side. The specification fixes it from a
 (scan flops in, no repair yet) with the SRAMs, over the core outside the
 keep-out.
 
-On the frozen netlist the standard cells take 1.05 mm2 once every register
-has become its scan twin, and the six SRAMs 0.49 mm2, so 1.54 mm2 in all.
-At 53% that needs 2.91 mm2 of core outside the keep-out. The core is a
+On the frozen netlist the standard cells take 1.06 mm2 once every register
+has become its scan twin, and the six SRAMs 0.49 mm2, so 1.55 mm2 in all.
+At 53% that needs 2.93 mm2 of core outside the keep-out. The core is a
 square with a 400 um notch for the keep-out (the 360 um of the keep-out
 that lie inside the core's edge and a 40 um margin), so its side is
-sqrt(2.91 + 0.16) mm = 1752 um. Outside the core lie, on each side, the
+sqrt(2.93 + 0.16) mm = 1758 um. Outside the core lie, on each side, the
 40 um for the core supply ring, the 180 um deep pads, the 70 um bond pad
-and the 70 um seal-ring margin, 360 um in all, which gives 2472 um. We take
-2480 um. Run 12 in the run records measured a start of 52.6% on it, and the
-floorplan check fails a start more than 1.5 points from 53%.
+and the 70 um seal-ring margin, 360 um in all, which gives 2478 um. We take
+2480 um. The floorplan check measured a start of 53.1% on it in run 18 of
+the run records, and it fails a start more than 1.5 points from 53%. After
+routing, the cells and SRAMs fill 58.0% of the same area (run 18).
 
 The pad ring fits inside that die. Each edge has 1840 um between its
 corners. The south edge, the busiest, holds 22 pads in 1762 um, and the
@@ -902,9 +903,9 @@ south to north. Every I/O supply pad has a 1 um filler on both sides. The
 kit's DRC deck finds contacts 0.17 um apart (Cnt.b) where the right edge of
 an I/O VDD pad abuts any pad but an output, and TopVia2 1.0 um apart (TV2.b)
 where two VDD or I/O VDD pads abut. The 1 um filler, the kit's narrowest,
-clears both on a test ring (run 11 in the run records). The 400 um beside the keep-out on the north and east
-edges hold only I/O supply pads, since any other pad there would need a
-wire across the keep-out.
+clears both on a test ring (run 11 in the run records). The 400 um beside
+the keep-out on the north and east edges hold only I/O supply pads, since
+any other pad there would need a wire across the keep-out.
 
 .. list-table::
    :header-rows: 1
