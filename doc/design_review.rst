@@ -84,8 +84,9 @@ the cases C1 to C6.
      - The east edge needs more slots than planned, and a core supply pad
        beside the keep-out would need a wire across it.
      - serious
-     - Keep-out slots hold only I/O supply pads or fillers, core pairs stand
-       on three edges, the die is set by the pad ring.
+     - The 400 um beside the keep-out hold only I/O supply pads, and core
+       pairs stand on three edges. The die is set by a 53% starting
+       utilization, and the ring fits inside it (see W5).
      - floorplan check; grid and IR checks of the sign-off run
    * - R11
      - The two ADCA_DCO branches put the DAC launch flops outside sign-off's
@@ -209,3 +210,18 @@ so that they are not lost. The status column says which have a fix.
        lock loss and keeps it clear until the next relock; bench run
        ``lane_off``, with the last published turn checked in ``chip_resets``
        and ``underrun``
+   * - W5
+     - The die was 2720 um, larger than the specification's outline: it
+       added 20% for trees and repair before applying 53%, rounded the side
+       to 80 um pad slots, and gave the west edge two I/O supply pairs in
+       whole filler slots.
+     - fixed: the die is 2480 um from the netlist entering placement (53.1%
+       at the start in run 18), one I/O supply pair stands on the west
+       edge, and 1 um fillers (run 11) replace the 80 um slots. The floorplan
+       check fails a start more than 1.5 points from 53%.
+   * - W6
+     - The mutant check catches 25 of 30 mutants over all modules, one short
+       of the bar, after tests for the scan_en hold on the SRAMs and for the
+       samples dropped in a soft reset (run 13).
+     - open: no port shows what the five survivors change (reasons in
+       ``signoff/pending``)

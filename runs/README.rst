@@ -151,3 +151,53 @@ the run was made from.
      - n/a
      - n/a
      - release_run.rst
+   * - 14
+     - a5ba788
+     - ECO at 2480 um; sign-off slack, clocks, electrical, IR
+     - +0.071
+     - 0.00
+     - +0.005 (shift, fast); +0.080 after an ECO round in shift
+     - 0 (25 tracks left at global route)
+     - 0 router
+     - start 52.6%, routed 57.5%
+     - outline_2480.rst
+   * - 15
+     - 1123df2
+     - ECO with 1 um pad fillers; sign-off slack, clocks
+     - -0.079
+     - n/a
+     - +0.006 (func, slow)
+     - 0
+     - 0 router
+     - CORE skew 0.70, CTL_CLK port skew 0.66
+     - outline_2480.rst
+   * - 16
+     - 1123df2 and the tree changes in the record
+     - ECO; sign-off slack, clocks
+     - -0.117
+     - n/a
+     - +0.122
+     - 0
+     - 0 router
+     - CTL_CLK port skew 0.73, CORE skew 0.29
+     - outline_2480.rst
+   * - 17
+     - bfbc26d and the scaled extraction
+     - ECO; sign-off slack, clocks
+     - -0.196
+     - -0.32
+     - +0.086
+     - 0
+     - 0 router
+     - 64,706 cells after synthesis
+     - outline_2480.rst
+   * - 18
+     - 4e7f9f8
+     - ECO; sign-off slack, clocks, electrical; flat timing
+     - +0.147
+     - 0.00
+     - +0.102 (shift, fast)
+     - 0
+     - 0 router
+     - start 53.1%, routed 58.0%
+     - outline_2480.rst

@@ -13,25 +13,26 @@ lane.
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. A whole `make signoff` from a clean
-checkout (run 10 of [runs/](runs/README.rst), commit 6d356ad) rebuilds it
-from the RTL to the filled GDS in under 5 minutes and ends in SIGNOFF OPEN:
-every check passes but two, and both stand in `signoff/pending`. The mutant
-check catches 23 of 30 mutants over all modules against 26 needed, and the
-routing check counts the bond-pad nets on TopMetal2 as signal wires (a fault
-of the sign-off command, see Open items). The project's own checks pass on
-the same layout.
+The design is **not signed off**. The last whole `make signoff` from a clean
+checkout (run 10 of [runs/](runs/README.rst), commit 6d356ad, 2720 um die)
+ended in SIGNOFF OPEN. Since then the die has shrunk to 2480 um, set from a
+53% starting utilization, and the pilot and the tests have changed. On the
+new outline, run 18 (commit 4e7f9f8) passed sign-off's slack, clocks and
+electrical checks and the project's flat timing check, but the whole
+sign-off run (function, DRC, LVS, power, IR drop) has not been repeated on
+it. Two rows stay in `signoff/pending`: the mutant check catches 25 of 30
+mutants over all modules against 26 needed, and the routing check counts
+the bond-pad nets on TopMetal2 as signal wires (a fault of the sign-off
+command, see Open items). The sign-off command judges every result.
 
 ## RTL freeze
 
-The RTL is frozen at commit d931f24. The last changes each answered a
-failing bench run: the counter reload of a stopped ADC lane (`dco_slip`),
-the kick buffer invalidation after a lost lock (`lane_off`) and the DAC
-start from the expected turn length (`ramp`). Any later RTL change needs a
-reason from a report, a review or a failing test. The die size is derived
-in the specification's Floorplan section: the core needs 3.38 mm2 outside
-the keep-out at 53% utilization, but the pad ring's west edge needs 26 slots,
-which sets the side at 2720 um.
+The RTL was frozen at commit d931f24. Later changes each answer a finding:
+one I/O supply pair less on the west edge (fb811f9, the die derivation),
+and the pilot on one half of the modes at a time (bfbc26d, design review
+W1). The die is derived in the specification's Floorplan section: 1.55 mm2
+of cells and SRAMs at 53% need 2.93 mm2 outside the keep-out, a core of
+1758 um and a die of 2478 um, taken as 2480 um.
 
 ## Targets and results
 
@@ -39,16 +40,17 @@ which sets the side at 2720 um.
 |---|---|---|---|
 | Update cycles per turn at 100 MHz sampling | at most 352 | 237 | 10 (6d356ad) |
 | Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz (63.28), 63 at 64 MHz (62.32), 63.93 during the bench's ramp | 10 (6d356ad) |
-| Setup, every mode and corner | no negative slack | +0.270 ns (func, slow); DAC output window +0.515 ns | 10 (6d356ad) |
-| Hold, every mode and corner | no negative slack | +0.055 ns (shift, fast); +0.115 ns in func | 10 (6d356ad) |
-| ADC lane spread per transition | within 0.6 ns | 0.004 ns (ADC A), 0.017 ns (ADC B) at the slow corner; own flat timing check | 10 (6d356ad) |
-| Output skew at the pads | within 0.8 ns | DAC clock 0.35 to 0.42 ns after its data, status within 0.43 ns either way; own flat timing check | 10 (6d356ad) |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.29 ns and 0.50 ns (slow), 1.01 ns and 0.30 ns (fast), SRAM clock pins included; own flat timing check | 10 (6d356ad) |
-| Static IR drop per rail | within 3% | 0.95% on VDD, 0.88% on VSS | 10 (6d356ad) |
+| Setup, every mode and corner | no negative slack | +0.147 ns (func, slow) | 18 (4e7f9f8) |
+| Hold, every mode and corner | no negative slack | +0.102 ns (shift, fast); +0.118 ns in func | 18 (4e7f9f8) |
+| ADC lane spread per transition | within 0.6 ns | 0.007 ns (ADC A), 0.021 ns (ADC B) at the slow corner; own flat timing check | 18 (4e7f9f8) |
+| Output skew at the pads | within 0.8 ns | DAC clock 0.40 to 0.42 ns after its data, status within 0.42 ns; own flat timing check | 18 (4e7f9f8) |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.30 ns and 0.26 ns (slow), SRAM clock pins included; own flat timing check | 18 (4e7f9f8) |
+| Static IR drop per rail | within 3% | 0.87% (2480 um die, run 14, a5ba788); 0.95% on VDD, 0.88% on VSS in run 10 | 14 (a5ba788) |
 | Line and branch coverage | at least 90% | 99.6% of lines, 99.0% of branches | 10 (6d356ad) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (not met, listed), 16 of 20 in control | 10 (6d356ad) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (not met, listed), 16 of 20 in control | 13 |
 | Cells | planned 31,000, ceiling 62,000 | 59,536 logic cells as sign-off counts them, 62,958 in all after synthesis, 9,003 registers | 10 (6d356ad) |
-| Utilization of the core outside the keep-out | 53% at the start | 43.7% after routing on a 2720 um die (own check); sign-off reads 42.3% of the whole core | 10 (6d356ad) |
+| Utilization of the core outside the keep-out | 53% at the start | 53.1% at the start, 58.0% after routing on the 2480 um die (own checks) | 18 (4e7f9f8) |
+| Die area | at most 6,250,000 um2 | 6,150,400 um2 (2480 um square) | 18 (4e7f9f8) |
 
 The figures and their records are in [runs/](runs/README.rst), and sign-off's
 own record of the main figures is `runs/signoff.csv`.
@@ -83,9 +85,8 @@ result. Build results go under `build/`.
 ## Open items
 
 What is not met is listed in `signoff/pending`, each with its figure and
-cause. Of the 7 surviving mutants, 6 change nothing that a functional run
-can reach (the row names them), and one needs five clients of the lane
-scheduler to request at once, which no turn schedule reaches.
+cause. No port shows what the 5 surviving mutants change (the row names
+them); the bar is missed by one.
 
 One row is a fault of the sign-off command rather than of the design: its
 routing check counts the nets from each signal port to its bond pad as
@@ -93,6 +94,7 @@ signal wires on TopMetal2, because the kit's pad and bond pad cells draw
 those shapes there. The floorplan check stands in for it, holding the
 router's signal layers to Metal1 to TopMetal1.
 
-Weakness W3 (a `LANE_ENABLE` write in mid-turn taking effect a turn late in
-one probe) is open in the design review. The kit's extra DRC rules are not
-run, since the design has over 10,000 cells.
+The whole sign-off run, `make handoff` from a clean checkout and the release
+run have not been made on the 2480 um outline yet; the integration notes'
+generated tables still hold run 10. The kit's extra DRC rules are not run,
+since the design has over 10,000 cells.
