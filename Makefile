@@ -90,8 +90,9 @@ check-floorplan: $(BUILD)/placed.odb
 	$(PNR_RUN) -log $(BUILD)/floorplan_check.log checks/floorplan_check.tcl
 
 # The check must reject a layout that breaks its targets. The case moves a
-# macro into the keep-out, turns another, cuts a chain and adds SRAMs that
-# put the starting utilization out of its band.
+# macro into the keep-out, turns another, cuts a chain, hangs one scan enable
+# on scan_en past its scan_mode gate and adds SRAMs that put the starting
+# utilization out of its band.
 check-floorplan-bad: $(BUILD)/placed.odb
 	if FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl \
 	    $(PNR_RUN) -log $(BUILD)/floorplan_check_bad.log checks/floorplan_check.tcl; then \
@@ -99,6 +100,7 @@ check-floorplan-bad: $(BUILD)/placed.odb
 	fi
 	grep -q "floorplan check: .* faults" $(BUILD)/floorplan_check_bad.log
 	grep "floorplan check: starting utilization .* is not within" $(BUILD)/floorplan_check_bad.log
+	grep "floorplan check: .*scan enables take scan_en without scan_mode" $(BUILD)/floorplan_check_bad.log
 
 # Pad pairs with each filler width between them through the kit's DRC deck.
 # PAD_FILLER_FLAGS=--extra-rules adds the deck's extra rules.

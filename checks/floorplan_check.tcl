@@ -565,23 +565,39 @@ if {[catch {open $build_dir/scan_chains.txt} channel]} {
   }
 }
 
-# Every scan enable pin hangs on the scan_en pad, through buffers at most.
+# Every scan enable pin hangs on the scan_en pad through the AND gate whose
+# other input is the scan_mode pad, and through buffers at most.
 set scan_en_pin [pad_iterm scan_en p2c]
+set scan_mode_net [[pad_iterm scan_mode p2c] getNet]
 set reached 0
-set nets [list [$scan_en_pin getNet]]
+set ungated 0
+set nets [list [list [$scan_en_pin getNet] 0]]
 while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
+  set nets [lassign $nets entry]
+  lassign $entry net gated
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCE" && [is_flop $inst]} {
-      incr reached
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm X] getNet]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCE" && [is_flop $inst]} {
+      if {$gated} {
+        incr reached
+      } else {
+        incr ungated
+      }
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend nets [list [[$inst findITerm X] getNet] $gated]
+    } elseif {!$gated && $pin eq "A" && [string match sg13g2_and2_* $master]
+              && [[$inst findITerm B] getNet] eq $scan_mode_net} {
+      lappend nets [list [[$inst findITerm X] getNet] 1]
     }
   }
+}
+if {$ungated > 0} {
+  fault "$ungated scan enables take scan_en without scan_mode"
 }
 if {$reached != $flop_count} {
   fault "scan_en reaches $reached of $flop_count scan enables"

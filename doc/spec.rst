@@ -165,6 +165,12 @@ also counts the samples dropped during a core datapath reset.
 With ``scan_mode`` high the reset synchronizers are bypassed, so that
 ``rst_n`` drives every reset directly.
 
+The scan flops' enable is ``scan_en`` ANDed with ``scan_mode``, in one gate
+that the scan stitching adds, so the chains shift only in test mode. Raised
+with ``scan_mode`` low, ``scan_en`` alone disables the SRAMs and holds the
+table clock gates open, and every flop keeps its functional data
+(Malachite-CBFB interface, section Test pins).
+
 Timebase and relock
 ===================
 

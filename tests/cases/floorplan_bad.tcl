@@ -33,3 +33,21 @@ set sram [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 for {set number 0} {$number < 4} {incr number} {
   odb::dbInst_create $block $sram extra_ram_$number
 }
+
+# One flop takes scan_en straight from its pad, past the scan_mode gate.
+set done 0
+foreach inst [$block getInsts] {
+  if {!$done && [regexp {^u_pad_scan_en([./]|$)} [$inst getName]]} {
+    set scan_en_net [[$inst findITerm p2c] getNet]
+    foreach flop [$block getInsts] {
+      if {[string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+        set pin [$flop findITerm SCE]
+        $pin disconnect
+        $scan_en_net setDoNotTouch 0
+        $pin connect $scan_en_net
+        set done 1
+        break
+      }
+    }
+  }
+}
