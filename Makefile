@@ -20,7 +20,7 @@ export SDC_FILE := $(abspath $(SDC))
 
 FLOW_COMMON := flow/common.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place placed picture layout-ci equiv-placed check-floorplan check-floorplan-bad clean-layout
+.PHONY: synth floorplan pdn place placed picture routed-picture layout-ci equiv-placed check-floorplan check-floorplan-bad clean-layout
 
 # Synthesis
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
@@ -73,6 +73,15 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: flow/picture.tcl $(BUILD)/placed.odb
 	STAGE=placed MICRONS_PER_PIXEL=3 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Picture of the final layout, as runs/routed.png shows it, cut to 64
+# colours by ImageMagick
+routed-picture: $(BUILD)/eco.png
+
+$(BUILD)/eco.png: flow/picture.tcl $(BUILD)/eco.def
+	STAGE=eco MICRONS_PER_PIXEL=5 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture_eco.log 2>&1
+	convert $@ -colors 64 $@
 
 # Checks
 # layout-ci runs the flow through placement and fails on an unconstrained
