@@ -178,7 +178,8 @@ so that they are not lost. The status column says which have a fix.
        (Correlation and LMS, Estimate accuracy) bounds the error for a
        resonator plant at 2% plus 16 LSB. Model check ``PilotEstimateTest``
        (largest error 11 LSB), runs: Pilot estimate, and bench run ``cases``
-       (``lms``, mode 4). The bench does not yet run a resonator plant.
+       (``lms``, mode 4, and ``lms_resonator``, a resonator plant on modes 3
+       and 13, within 11 and 7 LSB).
    * - W2
      - During a ramp the DAC start comes from the previous turn's length, so
        a falling rate pushed the latency to 64.72 core cycles in the bench's
@@ -216,12 +217,42 @@ so that they are not lost. The status column says which have a fix.
        to 80 um pad slots, and gave the west edge two I/O supply pairs in
        whole filler slots.
      - fixed: the die is 2480 um from the netlist entering placement (53.1%
-       at the start in run 18), one I/O supply pair stands on the west
+       at the start in runs 18 and 24), one I/O supply pair stands on the west
        edge, and 1 um fillers (run 11) replace the 80 um slots. The floorplan
        check fails a start more than 1.5 points from 53%.
    * - W6
-     - The mutant check catches 25 of 30 mutants over all modules, one short
+     - The mutant check caught 25 of 30 mutants over all modules, one short
        of the bar, after tests for the scan_en hold on the SRAMs and for the
        samples dropped in a soft reset (run 13).
-     - open: no port shows what the five survivors change (reasons in
-       ``signoff/pending``)
+     - fixed without a design change: the W1 and W3 runs also catch the ADC
+       A slip-distance mutant, so 26 of 30 are caught over all modules and
+       16 of 20 in the control logic (runs 19, 21, 22 and 24). The four
+       survivors, with the reasons why no port shows them, are in run 13's
+       record.
+   * - W7
+     - The scan flops took ``scan_en`` straight from its pad, so raising it
+       with ``scan_mode`` low shifted the chains, where the interface says
+       that every register keeps its value. Only the final netlist shows it:
+       bench run ``dco_stop`` failed there from every start state (run 21).
+     - fixed: the scan stitching drives every scan enable from one AND gate
+       of ``scan_en`` and ``scan_mode`` (specification, Resets); gatesim
+       passes (run 22), and the floorplan check fails a scan enable that
+       bypasses the gate.
+   * - W8
+     - The scan stitching kept a synchronizer's first stage off a chain's
+       tail but not off the end of a clock tree's run in a chain, where a
+       lockup latch takes its output; two such flops failed sign-off's
+       crossing check at the 2480 um outline (run 21).
+     - fixed: the rule holds at every run end; crossings passes (run 22).
+   * - W9
+     - At the 2480 um outline GatPoly covered 14.74% of the die, under the
+       kit's global minimum of 15% (run 21), since the cells leave less room
+       for fill than at 2720 um.
+     - fixed: larger GatPoly fill bars and narrow bars in the strips left
+       over; DRC passes (run 22).
+   * - W10
+     - The control lane's rising-edge port registers came 0.643 ns before
+       the CTL_CLK mean (0.6 allowed), while the port branch's mean, which
+       the falling-edge capture flops pull late, looked in range (run 22).
+     - fixed: the rising-edge sinks hang on their own two leaves, delayed
+       alone; worst port skew 0.433 ns (run 23).

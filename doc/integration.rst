@@ -222,8 +222,9 @@ the late and the early view.
 What is not signed off
 ======================
 
-The design is not signed off. Each item that sign-off does not pass is
-listed in ``signoff/pending`` with its figure and cause.
+Release 1.0 (commit b061386) is not signed off: sign-off gave SIGNOFF OPEN
+in run 24, with every group passed but one item, which is listed in
+``signoff/pending`` with its figure and cause.
 
 .. include:: signoff_status.rst
 
@@ -233,13 +234,10 @@ those shapes are drawn by the kit's bond pad and I/O cells, and the router
 itself lays no wire above TopMetal1. Our floorplan check stands in for it,
 holding the router's signal layers to Metal1 to TopMetal1.
 
-The mutant item misses the overall share that is required, while the
-control logic passes its own. Of the survivors, all but one change logic
-that no functional run can reach (scan gating, the SRAM enable term of
-``scan_en``, synchronizer first stages without reset, the status lane's
-local-response select and a parity bit that cancels in the ADC A slip). The
-last one needs five clients of the lane scheduler to request at once. No
-other check stands in for these, and the pending row names each survivor.
+Four mutants survive, with the bar met (26 of 30 caught): the scan-out
+gate, the first flop of the ADC B FIFO's read-pointer synchronizer, the
+status lane's local-response select and a lane scheduler rank that needs
+five clients at once. No port shows what they change; no test covers them.
 
 The kit's extra DRC rules are not run, since the design has over 10,000
 cells.

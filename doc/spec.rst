@@ -867,9 +867,10 @@ that lie inside the core's edge and a 40 um margin), so its side is
 sqrt(2.93 + 0.16) mm = 1758 um. Outside the core lie, on each side, the
 40 um for the core supply ring, the 180 um deep pads, the 70 um bond pad
 and the 70 um seal-ring margin, 360 um in all, which gives 2478 um. We take
-2480 um. The floorplan check measured a start of 53.1% on it in run 18 of
-the run records, and it fails a start more than 1.5 points from 53%. After
-routing, the cells and SRAMs fill 58.0% of the same area (run 18).
+2480 um. The floorplan check measured a start of 53.1% on it for the
+release commit b061386 (run 24 of the run records), and it fails a start
+more than 1.5 points from 53%. After routing, the cells and SRAMs fill
+58.4% of the same area (run 24).
 
 The pad ring fits inside that die. Each edge has 1840 um between its
 corners. The south edge, the busiest, holds 22 pads in 1762 um, and the

@@ -11,49 +11,76 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 1.0](runs/routed.png)
 
-The design is **not signed off**. The last whole `make signoff` from a clean
-checkout (run 10 of [runs/](runs/README.rst), commit 6d356ad, 2720 um die)
-ended in SIGNOFF OPEN. Since then the die has shrunk to 2480 um, set from a
-53% starting utilization, and the pilot and the tests have changed. On the
-new outline, run 18 (commit 4e7f9f8) passed sign-off's slack, clocks and
-electrical checks and the project's flat timing check, but the whole
-sign-off run (function, DRC, LVS, power, IR drop) has not been repeated on
-it. Two rows stay in `signoff/pending`: the mutant check catches 25 of 30
-mutants over all modules against 26 needed, and the routing check counts
-the bond-pad nets on TopMetal2 as signal wires (a fault of the sign-off
-command, see Open items). The sign-off command judges every result.
+The picture is the final layout of release 1.0 (run 24 of
+[runs/](runs/README.rst), commit b061386, `make routed-picture`): a 2480 um
+square die with its pad ring, the six SRAMs in the core and the process
+monitor keep-out in the north-east corner.
 
-## RTL freeze
+## Status
 
-The RTL was frozen at commit d931f24. Later changes each answer a finding:
-one I/O supply pair less on the west edge (fb811f9, the die derivation),
-and the pilot on one half of the modes at a time (bfbc26d, design review
-W1). The die is derived in the specification's Floorplan section: 1.55 mm2
-of cells and SRAMs at 53% need 2.93 mm2 outside the keep-out, a core of
-1758 um and a die of 2478 um, taken as 2480 um.
+Release 1.0 is **not signed off**: the sign-off command, which judges every
+result, gave SIGNOFF OPEN. The whole `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of the release commit (run 24) passed 27 groups,
+among them the bench, coverage and mutants, gate-level simulation,
+equivalence, crossings, setup and hold in both modes at every corner,
+clocks and port skews, electrical rules, power, IR drop, DRC and LVS. One
+item is open: the routing check's `top_layer`, listed in `signoff/pending`
+with a reason that starts with `tool:`, since it is a fault of the sign-off
+command and not of the design (see Open items). The project's own checks
+(reset, scan flush, flat timing, floorplan) passed on the same layout.
 
 ## Targets and results
 
-| Target | Limit | Result | Run (commit) |
-|---|---|---|---|
-| Update cycles per turn at 100 MHz sampling | at most 352 | 237 | 10 (6d356ad) |
-| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 64 at 100 MHz (63.28), 63 at 64 MHz (62.32), 63.93 during the bench's ramp | 10 (6d356ad) |
-| Setup, every mode and corner | no negative slack | +0.147 ns (func, slow) | 18 (4e7f9f8) |
-| Hold, every mode and corner | no negative slack | +0.102 ns (shift, fast); +0.118 ns in func | 18 (4e7f9f8) |
-| ADC lane spread per transition | within 0.6 ns | 0.007 ns (ADC A), 0.021 ns (ADC B) at the slow corner; own flat timing check | 18 (4e7f9f8) |
-| Output skew at the pads | within 0.8 ns | DAC clock 0.40 to 0.42 ns after its data, status within 0.42 ns; own flat timing check | 18 (4e7f9f8) |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.30 ns and 0.26 ns (slow), SRAM clock pins included; own flat timing check | 18 (4e7f9f8) |
-| Static IR drop per rail | within 3% | 0.87% (2480 um die, run 14, a5ba788); 0.95% on VDD, 0.88% on VSS in run 10 | 14 (a5ba788) |
-| Line and branch coverage | at least 90% | 99.6% of lines, 99.0% of branches | 10 (6d356ad) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (not met, listed), 16 of 20 in control | 13 |
-| Cells | planned 31,000, ceiling 62,000 | 59,536 logic cells as sign-off counts them, 62,958 in all after synthesis, 9,003 registers | 10 (6d356ad) |
-| Utilization of the core outside the keep-out | 53% at the start | 53.1% at the start, 58.0% after routing on the 2480 um die (own checks) | 18 (4e7f9f8) |
-| Die area | at most 6,250,000 um2 | 6,150,400 um2 (2480 um square) | 18 (4e7f9f8) |
+Every figure is from run 24 (commit b061386) unless the row says otherwise.
 
-The figures and their records are in [runs/](runs/README.rst), and sign-off's
-own record of the main figures is `runs/signoff.csv`.
+| Target | Limit | Result | Judged by |
+|---|---|---|---|
+| Update cycles per turn at 100 MHz sampling | at most 352 | 237 | sign-off bench |
+| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 63 to 64; 63.93 during the bench's ramp | sign-off bench |
+| Setup, every mode and corner | no negative slack | +0.102 ns (func, slow), TNS 0 | sign-off |
+| Hold, every mode and corner | no negative slack | +0.114 ns (fast, both modes) | sign-off |
+| Port skew of the source clocks' port registers | within 0.6 ns | 0.433 ns worst | sign-off |
+| ADC lane spread per transition | within 0.6 ns | 0.009 ns (ADC A), 0.015 ns (ADC B), slow corner | own flat timing check |
+| Output skew at the pads | within 0.8 ns | DAC clock 0.50 ns after its data, status within 0.43 ns | own flat timing check |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.46 ns and 0.36 ns (slow), SRAM clock pins included | own flat timing check |
+| Static IR drop per rail | within 3% | 0.83% on VDD, 0.85% on VSS | sign-off |
+| Power of the workload | reported | 95.6 mW (typical corner) | sign-off |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.8% of branches | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | sign-off |
+| Cells | planned 31,000, ceiling 62,000 | 61,705 logic cells as sign-off counts them, 64,900 in all after synthesis, 9,005 registers | sign-off |
+| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.1% at the start, 58.4% after routing | own floorplan and flat timing checks |
+| Die area | at most 6,250,000 um2 | 6,150,400 um2 (2480 um square) | sign-off goal |
+| DRC, LVS | clean | clean (the kit's extra rules not run, since the design has over 10,000 cells) | sign-off |
+
+Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
+run 24. The records of every run are in [runs/](runs/README.rst).
+
+## Release 1.0
+
+Release commit: **b061386**. From a clean checkout of it, run 24 made the
+layout and the sign-off record, run 25 the hand-off views, and run 26 the
+sign-off run with the release bars (see [runs/release_1_0.rst](runs/release_1_0.rst)).
+
+The release holds the RTL and its testbench, the reference model, the
+constraints of the functional and scan shift modes, the synthesis, scan,
+floorplan, grid, placement, clock tree, routing, ECO and GDS scripts, the
+sign-off configuration, and the documents below. `make handoff` builds from
+it, under `build/cbfb_chip/handoff/`, the filled GDS with its seal ring, a
+LEF abstract, Liberty models at the slow, typical and fast corners, the
+final netlist, SPEF for each corner and the SDC of both modes, and reads
+each one back.
+
+Open items of the release:
+
+- Sign-off's routing check counts the 65 nets between the signal ports and
+  their bond pads as signal wires on TopMetal2 (`tool:` row in
+  `signoff/pending`). The run with the release bars allows no open item and
+  so does not pass (run 26).
+- Four mutants survive, with the reasons why no port shows them in run 13's
+  record; the bar is met.
+- The kit's extra DRC rules are not run.
 
 ## Documents
 
@@ -78,6 +105,7 @@ result. Build results go under `build/`.
 | `make checks` | the reset, scan flush and flat timing checks |
 | `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the ECO database (GDS, LEF abstract, Liberty models at the three corners, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
 | `make signoff` | everything from synthesis to the ECO's GDS, then the sign-off command and the checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make routed-picture` | the picture of the ECO stage's layout that `runs/routed.png` holds |
 | `make integration-tables RUN=N` | the generated tables of the integration notes, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`.
@@ -85,16 +113,14 @@ result. Build results go under `build/`.
 ## Open items
 
 What is not met is listed in `signoff/pending`, each with its figure and
-cause. No port shows what the 5 surviving mutants change (the row names
-them); the bar is missed by one.
+cause. One row stands: the routing check counts the nets from each signal
+port to its bond pad as signal wires on TopMetal2, because the kit's pad
+and bond pad cells draw those shapes there, while the router lays no wire
+above TopMetal1. It was tried again with sign-off 1.6d (runs 20 and 24) and
+still fails. The floorplan check stands in for it, holding the router's
+signal layers to Metal1 to TopMetal1.
 
-One row is a fault of the sign-off command rather than of the design: its
-routing check counts the nets from each signal port to its bond pad as
-signal wires on TopMetal2, because the kit's pad and bond pad cells draw
-those shapes there. The floorplan check stands in for it, holding the
-router's signal layers to Metal1 to TopMetal1.
-
-The whole sign-off run, `make handoff` from a clean checkout and the release
-run have not been made on the 2480 um outline yet; the integration notes'
-generated tables still hold run 10. The kit's extra DRC rules are not run,
-since the design has over 10,000 cells.
+The kit's extra DRC rules are not run, since the design has over 10,000
+cells. The chain tracing of the floorplan check runs on the placed layout,
+not on the routed one, where the scan flush of the final netlist covers the
+chains.
