@@ -201,3 +201,83 @@ the run was made from.
      - 0 router
      - start 53.1%, routed 58.0%
      - outline_2480.rst
+   * - 19
+     - af1db88
+     - function checks of make ci (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 of 30 mutants, 16 of 20 in control
+     - release_1_0.rst
+   * - 20
+     - run 18's layout
+     - sign-off routing retried
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router
+     - top_layer still fails (tool:)
+     - release_1_0.rst
+   * - 21
+     - 1cdc49d
+     - whole sign-off, clean checkout; FAIL
+     - +0.147
+     - 0.00
+     - +0.102 (shift, fast)
+     - 0
+     - GFil.g (GatPoly 14.74%)
+     - crossings, gatesim dco_stop failed
+     - release_1_0.rst
+   * - 22
+     - 113c05d
+     - whole sign-off, clean checkout; FAIL
+     - +0.141
+     - 0.00
+     - +0.120
+     - 0
+     - 0
+     - CTL_CLK port skew 0.643
+     - release_1_0.rst
+   * - 23
+     - b061386
+     - ECO; sign-off slack, clocks, electrical, crossings; flat timing
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0 router
+     - port skew 0.433
+     - release_1_0.rst
+   * - 24
+     - b061386 (release)
+     - whole sign-off, clean checkout; OPEN, routing only
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 64,900 cells after synthesis; start 53.1%, routed 58.4%
+     - release_1_0.rst
+   * - 25
+     - b061386 (release)
+     - make handoff
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view read back
+     - release_1_0.rst
+   * - 26
+     - b061386 (release)
+     - sign-off --release; FAIL on routing top_layer alone
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 28 groups passed
+     - release_1_0.rst

@@ -268,3 +268,28 @@ closed layout at 2480 um, run 24 the release.
      - pass, pass
      - not run
      - pass, pass
+
+Run 26: sign-off with the release bars
+======================================
+
+In the same clone, after runs 24 and 25,
+``signoff run signoff/cbfb_chip.toml --release --out build/signoff_release``:
+31 minutes. The release bars allow no open item, so the routing item that
+the pending row holds open in run 24 fails here::
+
+  FAIL  routing      5 of 6 items passed
+          fail top_layer: 65 nets above TopMetal1: adca_data[0] on TopMetal2 at 105.000 600.000 um, ...
+  PASS  record       18 of 18 items passed
+  SIGNOFF FAIL cbfb_chip (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other group passed, and the record check found the figures of
+``runs/signoff.csv`` that run 24 wrote. Release 1.0 stays not signed off for
+that one item, a fault of the sign-off command (``tool:`` row in
+``signoff/pending``).
+
+CI on the release record
+========================
+
+``.ci/run`` on a clean clone of commit 12c45db (the release commit with
+these records), with an empty home folder: 6 of 6 steps passed in 17
+minutes 34 seconds.

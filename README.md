@@ -77,7 +77,7 @@ Open items of the release:
 - Sign-off's routing check counts the 65 nets between the signal ports and
   their bond pads as signal wires on TopMetal2 (`tool:` row in
   `signoff/pending`). The run with the release bars allows no open item and
-  so does not pass (run 26).
+  failed on that item alone, with 28 groups passed (run 26).
 - Four mutants survive, with the reasons why no port shows them in run 13's
   record; the bar is met.
 - The kit's extra DRC rules are not run.
