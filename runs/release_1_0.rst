@@ -109,8 +109,9 @@ The control lane's port registers split in two: the status launch flops
 and the rising-edge capture flops came at 0.63 to 0.65 ns, the falling-edge
 capture flops at 1.54 ns, against a mean of 1.277 ns over the domain's 516
 registers. The flow delays the port branch against the branch's mean, which
-the falling-edge flops pull late, so it saw 0.27 ns and added nothing. The
-new layout had moved the mean 0.13 ns later than run 18's. The falling-edge
+the falling-edge flops pull late, so it saw 0.27 ns and added nothing. By the
+flow's estimate after the tree, the new layout had moved the mean 0.13 ns
+later than run 18's (1.272 against 1.140 ns). The falling-edge
 capture had the least hold at the pins (+0.19 ns at the slow corner), the
 rising-edge capture 1.1 ns, so the rising-edge registers alone had to move.
 
