@@ -20,7 +20,7 @@ export SDC_FILE := $(abspath $(SDC))
 
 FLOW_COMMON := flow/common.tcl $(SDC)
 
-.PHONY: synth floorplan pdn place placed picture routed-picture layout-ci equiv-placed check-floorplan check-floorplan-bad clean-layout
+.PHONY: synth floorplan pdn place placed picture routed-picture layout-ci equiv-placed check-floorplan check-floorplan-final check-floorplan-final-bad check-floorplan-bad clean-layout
 
 # Synthesis
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
@@ -64,6 +64,9 @@ placed: $(BUILD)/placed.odb
 # Clock trees, routing, fill, GDS and ECO
 include flow/back_end.mk
 
+# Release 1.1, the functional ECO
+include eco/eco.mk
+
 # Hand-off views
 include flow/handoff.mk
 
@@ -98,6 +101,25 @@ equiv-placed: $(BUILD)/placed.odb
 check-floorplan: $(BUILD)/placed.odb
 	$(PNR_RUN) -log $(BUILD)/floorplan_check.log checks/floorplan_check.tcl
 
+# The same targets on a final layout (FLOORPLAN_BUILD, FLOORPLAN_STAGE), whose
+# chains pass through hold buffers and inverter pairs
+FLOORPLAN_BUILD ?= $(BUILD)
+FLOORPLAN_STAGE ?= eco
+
+check-floorplan-final:
+	BUILD_DIR=$(abspath $(FLOORPLAN_BUILD)) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) \
+	  $(PNR_RUN) -log $(FLOORPLAN_BUILD)/floorplan_check_$(FLOORPLAN_STAGE).log checks/floorplan_check.tcl
+
+# On the final layout, one scan enable through a lone inverter and a chain cut
+# at a hold buffer must fail.
+check-floorplan-final-bad:
+	if BUILD_DIR=$(abspath $(FLOORPLAN_BUILD)) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CASE=tests/floorplan/final_bad.tcl \
+	    $(PNR_RUN) -log $(FLOORPLAN_BUILD)/floorplan_check_$(FLOORPLAN_STAGE)_bad.log checks/floorplan_check.tcl; then \
+	  echo "floorplan check passed a bad final layout"; exit 1; \
+	fi
+	grep "floorplan check: 1 scan enables take scan_en inverted" $(FLOORPLAN_BUILD)/floorplan_check_$(FLOORPLAN_STAGE)_bad.log
+	grep "floorplan check: chain . forks or breaks" $(FLOORPLAN_BUILD)/floorplan_check_$(FLOORPLAN_STAGE)_bad.log
+
 # The check must reject a layout that breaks its targets. The case moves a
 # macro into the keep-out, turns another, cuts a chain, hangs one scan enable
 # on scan_en past its scan_mode gate and adds SRAMs that put the starting
@@ -129,7 +151,7 @@ clean-layout:
 # Continuous integration
 # Each step runs even if an earlier one failed, and the last line counts
 # them. Sign-off gets a folder of its own for each part it runs.
-CI_STEPS := ci-function ci-model layout-ci check-floorplan-bad equiv-placed ci-early
+CI_STEPS := ci-function ci-model layout-ci check-floorplan-bad equiv-placed ci-early eco-ci
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-model ci-early
@@ -154,15 +176,23 @@ ci-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early
 
 # Sign-off
-# Rebuilds what is missing from synthesis to the ECO's GDS, runs the sign-off
-# command on it, then the project's own checks on the same layout.
+# Rebuilds what is missing of release 1.0, from synthesis to the final GDS,
+# runs the sign-off command on it and the project's own checks on the same
+# layout, and then does the same for the release 1.1 ECO on that layout.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/eco.gds $(BUILD)/eco.def
+signoff:
+	result=0; \
+	$(MAKE) signoff-1.0 || result=1; \
+	$(MAKE) eco-signoff || result=1; \
+	exit $$result
+
+signoff-1.0: $(BUILD)/eco.gds $(BUILD)/eco.def
 	result=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || result=1; \
 	$(MAKE) checks FINAL_NETLIST=$(BUILD)/eco.v SCAN_NETLIST=$(BUILD)/eco.v LAYOUT=$(BUILD)/eco.def || result=1; \
+	$(MAKE) check-floorplan-final check-floorplan-final-bad || result=1; \
 	exit $$result

@@ -377,7 +377,7 @@ proc clock_root {net} {
   set falling 0
   while {[set iterm [driver $net]] ne "NULL"} {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv|lgcp)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv|lgcp|dlygate4sd[0-9])_} $master]} {
       if {[string match *inv* $master]} {
         set falling [expr {!$falling}]
       }
@@ -428,7 +428,7 @@ proc chain_loads {net gate} {
           fault "[$inst getName] takes its chain data inverted"
         }
         lappend found $inst
-      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9]|inv)_} $master]} {
         set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
         foreach candidate [$inst getITerms] {
           if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
@@ -447,7 +447,7 @@ proc first_stage {inst} {
     return 0
   }
   set source [$iterm getInst]
-  while {[regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+  while {[regexp {^sg13g2_(buf|dlygate4sd[0-9]|inv)_} [[$source getMaster] getName]]} {
     set input [[$source findITerm A] getNet]
     if {$input eq "NULL" || [set iterm [driver $input]] eq "NULL"} {
       return 0
@@ -566,15 +566,18 @@ if {[catch {open $build_dir/scan_chains.txt} channel]} {
 }
 
 # Every scan enable pin hangs on the scan_en pad through the AND gate whose
-# other input is the scan_mode pad, and through buffers at most.
+# other input is the scan_mode pad, and through buffers at most. Repair on
+# the routed layout may put inverters in pairs, so an enable reached through
+# an odd number of them is a fault.
 set scan_en_pin [pad_iterm scan_en p2c]
 set scan_mode_net [[pad_iterm scan_mode p2c] getNet]
 set reached 0
 set ungated 0
-set nets [list [list [$scan_en_pin getNet] 0]]
+set inverted_enables 0
+set nets [list [list [$scan_en_pin getNet] 0 0]]
 while {[llength $nets] > 0} {
   set nets [lassign $nets entry]
-  lassign $entry net gated
+  lassign $entry net gated inverted
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -583,18 +586,25 @@ while {[llength $nets] > 0} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCE" && [is_flop $inst]} {
-      if {$gated} {
-        incr reached
-      } else {
+      if {!$gated} {
         incr ungated
+      } elseif {$inverted} {
+        incr inverted_enables
+      } else {
+        incr reached
       }
-    } elseif {[string match sg13g2_buf_* $master]} {
-      lappend nets [list [[$inst findITerm X] getNet] $gated]
-    } elseif {!$gated && $pin eq "A" && [string match sg13g2_and2_* $master]
+    } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $master]} {
+      lappend nets [list [[$inst findITerm X] getNet] $gated $inverted]
+    } elseif {$gated && [string match sg13g2_inv_* $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] $gated [expr {!$inverted}]]
+    } elseif {!$gated && !$inverted && $pin eq "A" && [string match sg13g2_and2_* $master]
               && [[$inst findITerm B] getNet] eq $scan_mode_net} {
-      lappend nets [list [[$inst findITerm X] getNet] 1]
+      lappend nets [list [[$inst findITerm X] getNet] 1 0]
     }
   }
+}
+if {$inverted_enables > 0} {
+  fault "$inverted_enables scan enables take scan_en inverted"
 }
 if {$ungated > 0} {
   fault "$ungated scan enables take scan_en without scan_mode"

@@ -39,13 +39,18 @@ $(BUILD)/final.odb $(BUILD)/final.def &: flow/finish.tcl $(BACK_END_COMMON) $(BU
 # covers cells, and its metal fill, which is too sparse in the core.
 die_size = $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$$(2) / units; exit}' $(1))
 
+# gds_from_def PATH (without .def)
+define gds_from_def
+	$(PYTHON_EXE) flow/gds.py --def $(1).def --output $(1)_cells.gds --threads $(THREADS)
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(1)_cells.gds \
+	  -rd output=$(1)_sealed.gds \
+	  -rd width=$(call die_size,$(1).def,7) -rd height=$(call die_size,$(1).def,8)
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(1).gds $(1)_sealed.gds
+	rm -f $(1)_cells.gds $(1)_sealed.gds
+endef
+
 $(BUILD)/%.gds: flow/gds.py $(BUILD)/%.def
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$*.def --output $(BUILD)/$*_cells.gds --threads $(THREADS)
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/$*_cells.gds \
-	  -rd output=$(BUILD)/$*_sealed.gds \
-	  -rd width=$(call die_size,$(BUILD)/$*.def,7) -rd height=$(call die_size,$(BUILD)/$*.def,8)
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$@ $(BUILD)/$*_sealed.gds
-	rm -f $(BUILD)/$*_cells.gds $(BUILD)/$*_sealed.gds
+	$(call gds_from_def,$(BUILD)/$*)
 
 # Insertion, skew and lane skew at each corner
 $(BUILD)/final_clocks_%.rpt: flow/clock_report.tcl $(FLOW_COMMON) $(BUILD)/final.odb

@@ -1,9 +1,14 @@
-# Hand-off views of cbfb_chip from the ECO database
-# Included by the Makefile after flow/back_end.mk, with its DESIGN, BUILD and
-# BACK_END_COMMON.
+# Hand-off views of cbfb_chip from the final database of the release
+# Included by the Makefile after flow/back_end.mk and eco/eco.mk, with its
+# DESIGN, BACK_END_COMMON and ECO_BUILD. Release 1.1 hands off the functional
+# ECO's database; HANDOFF_BUILD=build/cbfb_chip HANDOFF_STAGE=eco gives
+# release 1.0's.
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_BAD := $(BUILD)/handoff_bad
+HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_STAGE ?= eco1
+HANDOFF_FROM := $(HANDOFF_BUILD)/$(HANDOFF_STAGE)
+HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_BAD := $(HANDOFF_BUILD)/handoff_bad
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_COMMON := flow/handoff_common.tcl $(BACK_END_COMMON)
@@ -15,14 +20,14 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_PHYSICAL) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
 # handoff_env DIR: the settings of a hand-off script working on DIR
-handoff_env = THREADS=$(THREADS) HANDOFF_DIR=$(abspath $(1))
+handoff_env = THREADS=$(THREADS) HANDOFF_DIR=$(abspath $(1)) BUILD_DIR=$(abspath $(HANDOFF_BUILD)) HANDOFF_STAGE=$(HANDOFF_STAGE)
 
 .PHONY: handoff handoff-views handoff-bad clean-handoff
 
 handoff-views: $(HANDOFF_VIEWS)
 
 # GDS as signed off, with fill and seal ring
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/eco.gds
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -30,7 +35,7 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/eco.gds
 # The sign-off command's extraction is left to its own runs, which empty its
 # folder first and rebuild nothing for make, so the views are extracted here
 # with the kit's rules and scaled to each corner.
-$(HANDOFF_PHYSICAL) &: flow/handoff.tcl $(HANDOFF_COMMON) $(BUILD)/eco.odb
+$(HANDOFF_PHYSICAL) &: flow/handoff.tcl $(HANDOFF_COMMON) $(HANDOFF_FROM).odb
 	@mkdir -p $(HANDOFF)
 	$(call handoff_env,$(HANDOFF)) $(PNR_RUN) -log $(HANDOFF)/handoff.log flow/handoff.tcl
 
@@ -59,10 +64,10 @@ handoff: $(HANDOFF_VIEWS)
 	    grep -s -m 3 -E "^(Error|\[ERROR)" $$log || true; \
 	  fi; \
 	}; \
-	if cmp -s $(BUILD)/eco.gds $(HANDOFF)/$(DESIGN).gds; then \
-	  echo "handoff gds: the ECO's GDS, $$(stat -c %s $(HANDOFF)/$(DESIGN).gds) bytes"; \
+	if cmp -s $(HANDOFF_FROM).gds $(HANDOFF)/$(DESIGN).gds; then \
+	  echo "handoff gds: the GDS of $(HANDOFF_FROM), $$(stat -c %s $(HANDOFF)/$(DESIGN).gds) bytes"; \
 	else \
-	  failed=$$((failed + 1)); echo "FAILED gds, not the ECO's GDS"; \
+	  failed=$$((failed + 1)); echo "FAILED gds, not the GDS of $(HANDOFF_FROM)"; \
 	fi; \
 	read_back lef; \
 	for corner in $(HANDOFF_CORNERS); do read_back liberty_$$corner CORNER=$$corner; done; \

@@ -1,7 +1,7 @@
 # Abstract, netlist and parasitics of the ECO database for hand-off
 source [file join [file dirname [info script]] handoff_common.tcl]
 
-read_db $build_dir/eco.odb
+read_db $build_dir/$::env(HANDOFF_STAGE).odb
 set block [ord::get_db_block]
 file mkdir $handoff_dir
 

@@ -14,7 +14,7 @@ if {[$master getType] ne "BLOCK"} {
 }
 
 # The DEF's die and pins are those of the ECO database.
-set def $build_dir/eco.def
+set def $build_dir/$::env(HANDOFF_STAGE).def
 set channel [open $def]
 while {[gets $channel line] >= 0 && ![regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> width height]} {}
 close $channel

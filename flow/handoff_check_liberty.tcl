@@ -12,7 +12,7 @@ if {[llength $cell] != 1} {
 # Every signal pin of the layout, and arcs between them
 set faults {}
 set names [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}]
-dict for {name entry} [layout_pins $build_dir/eco.def] {
+dict for {name entry} [layout_pins $build_dir/$::env(HANDOFF_STAGE).def] {
   if {[lindex $entry 0] eq "SIGNAL" && $name ni $names} {
     lappend faults "no pin $name"
   }
