@@ -256,3 +256,24 @@ so that they are not lost. The status column says which have a fix.
        the falling-edge capture flops pull late, looked in range (run 22).
      - fixed: the rising-edge sinks hang on their own two leaves, delayed
        alone; worst port skew 0.433 ns (run 23).
+   * - W11
+     - An ADC lane enabled again after a disable, a DCO stop or a lane
+       reset. The hunting core of release 1.0 kept the other lane's turn
+       start from before the absence at the head of its FIFO, which filled
+       and dropped words. The first pairing took that stale word with sample
+       0 of the lane's first fresh turn M, lost lock at the gap eight pairs
+       later and relocked at M+1. With ``TURN_OFFSET`` below 8 the stale
+       pairing reached its relock pair first, so ``RELOCKS`` counted two
+       relocks for one enable.
+     - fixed in release 1.1 by a functional ECO: while hunting, a turn start
+       is dropped once the other FIFO has stayed empty for 8 core cycles in a
+       row, so the present lane's FIFO is kept drained and the core relocks
+       once, at turn M. A first patch counted 8 cycles with either FIFO
+       empty, which dropped fresh turn starts at 64 MHz when the two DCOs sat
+       half a period apart (a bench probe); the count now restarts on every
+       word. The ECO's bench run ``lane_off,lane_enable`` checks the
+       relock turn, ``RELOCKS``, both lanes' gap counts and the kicks for
+       each ADC lane at five points of a turn, at 100 MHz (``TURN_OFFSET``
+       24 and 0) and 64 MHz (24 and 7), and a lane reset across a turn
+       start; ``dco_stop`` and ``dco_slip`` check the relock after a DCO
+       stop. The same bench fails on release 1.0's RTL (runs/release_1_1.rst).

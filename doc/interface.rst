@@ -381,23 +381,36 @@ The core loses lock 64 core cycles after the lane's last word, and the kicks
 that follow go out as zero and count as underruns, as after any lock loss.
 The gap counter of a disabled lane stays still.
 
-An ADC lane enabled again writes from sample 0 of its turn M on, but the
-core relocks only at turn M+1. While it was hunting, the core held the other
-lane's next turn-start word at the head of that lane's FIFO, which filled
-and then dropped words. The first pairing takes that old word with sample 0
-of turn M and loses lock at the gap bit eight pairs later, and the core
-locks at the following turn start. With ``TURN_OFFSET`` below 8 the first
-pairing reaches its relock pair before the gap, so ``RELOCKS`` counts two
-relocks for the one enable. The kicks then follow the relock at M+1 as the
-specification's Timebase and relock section gives.
+An ADC lane enabled again writes from sample 0 of its turn M on, and the
+core relocks at turn M. While the lane was off, the hunting core kept the
+other lane's FIFO drained: a turn-start word that waits at the head of a FIFO
+is dropped once the other FIFO has been empty for 8 core cycles in a row, as
+every other word is while hunting. The lock pair is therefore sample 0 of
+turn M in both lanes, whichever of them reaches the core first, and the
+relock comes at its pair with sample index ``TURN_OFFSET`` for any turn
+offset. ``RELOCKS`` counts one relock for the enable, and the kicks follow
+the relock at M as the specification's Timebase and relock section gives. The
+same holds after a DCO stop or a lane reset. The core never pairs a word
+written before the lane went off with one written after it. The other lane's
+gap counter can step once a turn while the lane is off, when its FIFO fills
+behind a waiting turn start, and stays still from the relock on.
+
+Release 1.0 behaves differently, and parts of it exist. Its hunting core held
+the other lane's turn-start word at the head of that lane's FIFO, which filled
+and dropped words. The first pairing after the enable took that old word with
+sample 0 of turn M, lost lock at the gap bit eight pairs later, and the core
+relocked at turn M+1. With ``TURN_OFFSET`` below 8 the first pairing reached
+its relock pair before the gap, so ``RELOCKS`` counted two relocks for the one
+enable.
 
 For example, at 100 MHz with ``TURN_OFFSET`` 24, a write of 0x6 that arrives
 300 ns before ADC A captures sample 0 of turn 61 stops ADC A from turn 61, and
 kick turn 60 is the last one sent. A write of 0x7 that arrives 300 ns before
 sample 0 of turn 64 starts the lane again from turn 64, and the core relocks
-at turn 65. A disabled DAC lane only silences the kicks, so kick turns that
-the core publishes meanwhile are never counted as underruns, and the lane
-plays normally from the kick turn at whose apply edge it is enabled again.
+at turn 64 (turn 65 in release 1.0). A disabled DAC lane only silences the
+kicks, so kick turns that the core publishes meanwhile are never counted as
+underruns, and the lane plays normally from the kick turn at whose apply edge
+it is enabled again.
 
 Readback
 --------

@@ -215,10 +215,20 @@ when any of these happens:
 When lock is lost, the bucket being filled and any bucket not yet through
 the phase detector are dropped.
 
-While one lane is stopped or disabled, the hunting core keeps the other
-lane's turn-start word at the head of its FIFO, which fills and then drops
-words. The first pairing after the lane returns takes that old word and meets
-the gap, so the relock comes at the turn start after it.
+While hunting, a turn-start word waits at the head of its FIFO for the other
+lane's. If the other FIFO then stays empty for 8 core cycles in a row, the
+other lane is stopped, disabled or in reset, and the waiting word is dropped
+too. While both lanes run, each FIFO empties for about five core cycles at
+most (see Counter reload), and any word that arrives restarts the count, so a
+fresh turn start is never dropped. No pair therefore ever holds a word from
+before a lane's absence with one from after it. When the lane returns, the
+lock pair is the first turn start that both lanes write after its return,
+and the relock comes in that turn. Words pile up behind each waiting turn
+start, so at 100 MHz the other lane's FIFO can fill and drop words once a
+turn while the lane is away, which its gap counter counts. Those words are
+discarded while hunting. Release 1.0 held the waiting word instead, and
+relocked one turn later, after a first pairing that met the gap of the
+filled FIFO.
 
 The pairing of A and B samples can differ by one sample between starts,
 because the two DCOs have unrelated phase. The notch removes the resulting

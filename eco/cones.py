@@ -274,6 +274,77 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def verilog_name(name):
+    return name if re.match(r"^[A-Za-z_][\w$]*$", name) else "\\" + name + " "
+
+
+def write_netlist(old_path, path, old, new, gates, changed, internal, prefix):
+    """The old netlist with the cones added and the changed inputs moved onto
+    them; the old logic stays in place, dead."""
+    ties = []
+
+    def source(net):
+        if net in internal:
+            return internal[net]
+        key = new.leaf_key(net)
+        if key[0] == "pin":
+            old_net = old.instances[key[1]][1].get(key[2])
+            if old_net is None:
+                sys.exit(f"{key[1]}/{key[2]} is open in {old_path}")
+            return old_net
+        if key[0] == "port":
+            return net
+        if key[0] == "constant":
+            tie = f"{prefix}tie_net_{int(key[1])}"
+            if (tie, key[1]) not in ties:
+                ties.append((tie, key[1]))
+            return tie
+        sys.exit(f"cone input {net} is undriven")
+
+    text = open(old_path).read()
+    end = text.rindex("endmodule")
+    body = text[:end]
+    targets = {}
+    for name, pin in changed:
+        net = new.instances[name][1].get(pin)
+        targets.setdefault(name, {})[pin] = net
+    for name, pins in targets.items():
+        escaped = re.escape(verilog_name(name).rstrip()) + r"\s*\("
+        match = re.search(r"\b\w+\s+" + escaped, body) if not name.startswith("\\") else None
+        match = match or re.search(r"\w+\s+" + escaped, body)
+        if not match:
+            sys.exit(f"{name} is not in {old_path}")
+        close = body.index(";", match.end())
+        instance = body[match.start():close]
+        for pin, net in pins.items():
+            driver = source(net) if net is not None else None
+            connection = f".{pin}({verilog_name(driver)})" if driver else f".{pin}()"
+            instance, count = re.subn(r"\." + pin + r"\s*\([^()]*(?:\[[^\]]*\][^()]*)?\)", connection, instance)
+            if count != 1:
+                sys.exit(f"{name} has no pin {pin} in {old_path}")
+        body = body[:match.start()] + instance + body[close:]
+    # Wires go ahead of every instance, since a first use declares a net.
+    first_wire = re.search(r"^\s*wire\b", body, re.M)
+    if not first_wire:
+        sys.exit(f"no wire declaration in {old_path}")
+    for gate in gates:
+        for net in new.instances[gate][1].values():
+            source(net)
+    wires = set(internal.values()) | {tie for tie, _ in ties}
+    declarations = "".join(f"  wire {verilog_name(net)};\n" for net in sorted(wires))
+    body = body[:first_wire.start()] + "\n" + declarations + body[first_wire.start():]
+    lines = [body]
+    for gate in sorted(gates):
+        master, pins = new.instances[gate]
+        connections = ", ".join(f".{pin}({verilog_name(source(net))})" for pin, net in sorted(pins.items()))
+        lines.append(f"  {master} {verilog_name(prefix + gate.strip('_'))} ({connections});\n")
+    for index, (tie, high) in enumerate(ties, 1):
+        master, pin = ("sg13g2_tiehi", "L_HI") if high else ("sg13g2_tielo", "L_LO")
+        lines.append(f"  {master} {prefix}tie_{index} (.{pin}({tie}));\n")
+    lines.append(text[end:])
+    open(path, "w").write("".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", action="append", required=True)
@@ -282,6 +353,8 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--tcl", required=True, help="patch for the database")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--points", help="register inputs known to differ, one 'INSTANCE PIN' a line")
+    parser.add_argument("--netlist", help="the old netlist with the cones copied in, for an equivalence check")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -322,6 +395,19 @@ def main():
                 continue
             compared += 1
             if new_simulator.value(new_net) != old_simulator.value(old_net):
+                changed.append((name, pin))
+
+    # Inputs that the equivalence check found, which random patterns can miss
+    # where they differ only under a rare condition
+    simulated = len(changed)
+    if arguments.points:
+        for line in open(arguments.points):
+            if not line.strip():
+                continue
+            name, pin = line.split()
+            if name not in new_anchors or pin not in library[new.instances[name][0]]["inputs"]:
+                sys.exit(f"point {name} {pin} is no register input of the new netlist")
+            if (name, pin) not in changed:
                 changed.append((name, pin))
 
     # Cones of the changed inputs in the new netlist
@@ -366,12 +452,15 @@ def main():
             out.write(f"  {{{tcl_word(name)} {pin} {{{' '.join(tcl_word(word) for word in target)}}}}}\n")
         out.write("}\n")
 
+    if arguments.netlist:
+        write_netlist(arguments.old, arguments.netlist, old, new, gates, changed, internal, arguments.prefix)
+
     masters = {}
     for gate in gates:
         masters[new.instances[gate][0]] = masters.get(new.instances[gate][0], 0) + 1
     with open(arguments.report, "w") as out:
         out.write(f"anchor inputs compared: {compared} ({PATTERN_BITS} random patterns)\n")
-        out.write(f"changed anchor inputs: {len(changed)}\n")
+        out.write(f"changed anchor inputs: {len(changed)} ({simulated} found by the patterns)\n")
         for name, pin in changed:
             out.write(f"  {name}/{pin}\n")
         out.write(f"cone cells: {len(gates)}\n")

@@ -85,18 +85,18 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=low_rate +dco_ns=15.625",
-      "+test=ramp",
-      "+test=cases",
-      "+test=soft_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=chip_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=dco_stop +seed=6",
-      "+test=dco_slip +seed=10",
-      "+test=lane_off,lane_enable +seed=11",
-      "+test=packets +seed=7",
-      "+test=settings +seed=8",
-      "+test=underrun +seed=9"
+      "+test=workload +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=low_rate +dco_ns=15.625 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=ramp +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=cases +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=soft_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=chip_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=dco_stop +seed=6 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=dco_slip +seed=10 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=lane_off,lane_enable +seed=11 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=packets +seed=7 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=settings +seed=8 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=underrun +seed=9 +cases=build/cbfb_chip_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,44 +10,57 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH := $(ECO_SRC)/build/cbfb_chip/synth.v
 ECO_CONFIG := signoff/$(ECO).toml
 ECO_SIGNOFF := build/signoff/cbfb_chip-eco1
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SOURCES := $(shell find rtl tb tests/cases constraints model -type f -not -name '*.pyc' 2>/dev/null) tools/synth.tcl
-
-.PHONY: eco-src eco-synth eco-cones eco1 eco1-gds eco-signoff eco-checks eco-ci eco-bench-on-1.0
+ECO_RTL_SOURCES := $(shell find rtl constraints -type f 2>/dev/null) tools/synth.tcl
+ECO_BENCH_SOURCES := $(shell find tb tests/cases model -type f -not -name '*.pyc' 2>/dev/null)
 
 # Patched copy
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/tools
-	cp -r rtl tb constraints model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+# The RTL and the bench are copied and patched apart, so that a bench change
+# leaves the synthesis and the layout of the ECO alone.
+$(ECO_SRC)/rtl.patched: eco/rtl.patch $(ECO_RTL_SOURCES)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/constraints $(ECO_SRC)/tools
+	mkdir -p $(ECO_SRC)/tools
+	cp -r rtl constraints $(ECO_SRC)/
 	cp tools/synth.tcl $(ECO_SRC)/tools/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < eco/rtl.patch
+	touch $@
+
+$(ECO_SRC)/bench.patched: eco/bench.patch $(ECO_BENCH_SOURCES)
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < eco/bench.patch
+	touch $@
+
+$(ECO_SRC)/patched: $(ECO_SRC)/rtl.patched $(ECO_SRC)/bench.patched
 	touch $@
 
 eco-src: $(ECO_SRC)/patched
 
 # Synthesis of the patched RTL, in the copy
-$(ECO_SYNTH): $(ECO_SRC)/patched
+$(ECO_SYNTH): $(ECO_SRC)/rtl.patched
 	cd $(ECO_SRC) && $(SYNTH_RUN) > synth.log 2>&1 || { tail -20 $(ECO_SRC)/synth.log; exit 1; }
 
 eco-synth: $(ECO_SYNTH)
 
-# Registers whose next state moved, and their cones in the new netlist
+# Register inputs whose function moved, and their cones in the new netlist.
+# Random patterns find most; equivalence checks of release 1.0's netlist with
+# the cones copied in find the rest, until it equals the new netlist.
 ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(ECO_BUILD)/cones.tcl $(ECO_BUILD)/cones.txt &: eco/cones.py $(SYNTH_NETLIST) $(ECO_SYNTH)
-	python3 eco/cones.py $(addprefix --liberty ,$(ECO_LIBERTY)) --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) \
-	  --tcl $(ECO_BUILD)/cones.tcl --report $(ECO_BUILD)/cones.txt
+$(ECO_BUILD)/cones/cones.tcl $(ECO_BUILD)/cones/cones.txt &: eco/cones.py $(ECO_CONES) $(SYNTH_NETLIST) $(ECO_SYNTH)
+	$(ECO_CONES) $(SYNTH_NETLIST) $(ECO_SYNTH) $(ECO_BUILD)/cones $(ECO_LIBERTY) > $(ECO_BUILD)/cones.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/cones.log; exit 1; }
+	head -3 $(ECO_BUILD)/cones/cones.txt
 
-eco-cones: $(ECO_BUILD)/cones.tcl
+eco-cones: $(ECO_BUILD)/cones/cones.tcl
 
 # The ECO stage, on release 1.0's final database
 $(ECO_BUILD)/eco1.odb $(ECO_BUILD)/eco1.def $(ECO_BUILD)/eco1.v &: flow/functional_eco.tcl $(BACK_END_COMMON) \
-    $(BUILD)/eco.odb $(ECO_BUILD)/cones.tcl
-	ECO_START=$(abspath $(BUILD)/eco.odb) ECO_PATCH=$(abspath $(ECO_BUILD)/cones.tcl) ECO_TO=eco1 \
+    $(BUILD)/eco.odb $(ECO_BUILD)/cones/cones.tcl
+	ECO_START=$(abspath $(BUILD)/eco.odb) ECO_PATCH=$(abspath $(ECO_BUILD)/cones/cones.tcl) ECO_TO=eco1 \
 	  ECO_BUILD_DIR=$(abspath $(ECO_BUILD)) $(PNR_RUN) -log $(ECO_BUILD)/eco1.log flow/functional_eco.tcl
 
 $(ECO_BUILD)/eco1.odb $(ECO_BUILD)/eco1.def $(ECO_BUILD)/eco1.v: private THREADS = 8
@@ -69,7 +82,7 @@ $(ECO_BUILD)/eco1.png: flow/picture.tcl $(ECO_BUILD)/eco1.def
 	convert $@ -colors 64 $@
 
 # Sign-off of the ECO and the project's own checks on its layout
-eco-signoff: $(ECO_BUILD)/eco1.gds $(ECO_BUILD)/eco1.def $(ECO_BUILD)/scan_chains.txt
+eco-signoff: $(ECO_SRC)/patched $(ECO_BUILD)/eco1.gds $(ECO_BUILD)/eco1.def $(ECO_BUILD)/scan_chains.txt
 	result=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || result=1; \
 	$(MAKE) eco-checks || result=1; \
@@ -108,3 +121,12 @@ eco-bench-on-1.0: $(ECO_SRC)/patched
 	  echo "the patched bench passed release 1.0's RTL"; exit 1; \
 	fi
 	grep -E "^(FAIL|PASS)  bench" $(ECO_BENCH_ON_BASE)/signoff.log
+
+# Generated tables of the integration notes, from the ECO's layout and the
+# reports of run RUN
+eco-integration-tables:
+	$(MAKE) integration-tables RUN="$(RUN)" FINAL_LAYOUT=$(ECO_BUILD)/eco1.odb \
+	  FLAT_TIMING_REPORT=$(ECO_BUILD)/checks/timing/flat_timing.rpt SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json \
+	  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt
+
+eco-picture: $(ECO_BUILD)/eco1.png
