@@ -277,3 +277,14 @@ so that they are not lost. The status column says which have a fix.
        24 and 0) and 64 MHz (24 and 7), and a lane reset across a turn
        start; ``dco_stop`` and ``dco_slip`` check the relock after a DCO
        stop. The same bench fails on release 1.0's RTL (runs/release_1_1.rst).
+   * - W12
+     - With ``TURN_OFFSET`` 0, when an ADC lane stops exactly on a core turn
+       boundary, the DAC plays kick turn N-2's samples for the last kick
+       turn N (kick turns 30 and 51 of the release 1.1 bench's
+       ``lane_off,lane_enable`` run, 256 of 256 samples wrong). Release
+       1.0's RTL does the same. The likely cause, not yet confirmed by a
+       probe: the kick buffer is chosen by the core's turn number, which
+       only moves at the next turn start, so kick turn N is written into
+       kick turn N-1's buffer and published.
+     - open: not fixed by the release 1.1 ECO. The failing run stays in the
+       ECO's bench and is listed in ``signoff/pending``.

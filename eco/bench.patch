@@ -228,7 +228,7 @@
    endtask
  
    // Whether a kick turn went out, once checked. A lane enable acts on whole
-@@ -1951,19 +1991,49 @@
+@@ -1951,19 +1991,80 @@
      if (!value[STATUS_LOCKED]) fail($sformatf("%s: STATUS %h is not locked", what, value));
    endtask
  
@@ -237,11 +237,24 @@
 -  // the lane writes again from sample 0 of turn M, the other lane's FIFO
 -  // still holds the turn start it kept while hunting, so the first pairing
 -  // meets a gap and the core relocks at turn M+1 by itself. Where the lane's
-+  // Samples that a lane writes in the 64 core cycles after which the core
-+  // gives up on a stopped lane. While the core waits out that stall, the
-+  // other lane's FIFO fills and drops at most this many words.
-+  function automatic int stall_samples(int lane);
-+    return int'($ceil(64.0 * core_period_ns / lane_period_ns(lane)));
+-  // start is free between two turns, the bench relocks the core at a known
+-  // turn afterwards.
++  // Words that the running lane can drop while the other lane is away. The
++  // lane sees a pop four of its edges after it. In a lock loss the core pops
++  // nothing from the lane's last pair, which came at most one sample and 4
++  // core cycles after the running lane wrote its word, until it drops the
++  // waiting turn start 72 core cycles later. Later on, each turn start waits
++  // at most 11 core cycles from its write: 3 to show through the pointer
++  // synchronizer and 8 of waiting. The FIFO holds 8 words through the stall
++  // and 7 behind the turn start.
++  function automatic int stall_drops(int lane);
++    return int'($floor(76.0 * core_period_ns / lane_period_ns(lane))) - 3;
++  endfunction
++
++  function automatic int turn_start_drops(int lane);
++    int drops;
++    drops = int'($floor(11.0 * core_period_ns / lane_period_ns(lane))) - 4;
++    return drops < 0 ? 0 : drops;
 +  endfunction
 +
 +  function automatic int other_lane(int lane);
@@ -252,26 +265,45 @@
 +    return lane == LANE_ADCA ? REG_ADCA_GAPS : REG_ADCB_GAPS;
 +  endfunction
 +
-+  // Gaps of a lane since an earlier read, within the stall of one lock loss
-+  task automatic check_stall_drops(int lane, logic [31:0] earlier, string what,
-+                                   output logic [31:0] latest);
++  // Gaps of a lane since an earlier read, against the drops of a stall if
++  // there was one and of the turn starts that waited alone
++  task automatic check_absence_drops(int lane, logic [31:0] earlier, bit stall, int turn_starts,
++                                     string what, output logic [31:0] latest);
 +    int drops;
++    int bound;
++    string causes;
 +    read_value(gaps_register(lane), latest);
 +    drops = int'(16'(latest[15:0] - earlier[15:0]));
-+    if (drops > stall_samples(lane)) begin
-+      fail($sformatf("%s: %s dropped %0d words, more than the %0d of one stall", what,
-+                     lane_name(lane), drops, stall_samples(lane)));
++    bound = turn_starts * turn_start_drops(lane);
++    causes = $sformatf("%0d lone turn starts", turn_starts);
++    if (stall) begin
++      bound += stall_drops(lane);
++      causes = {"a stall and ", causes};
++    end
++    $display("%s: %s dropped %0d words, at most %0d allowed for %s", what, lane_name(lane), drops,
++             bound, causes);
++    if (drops > bound) begin
++      fail($sformatf("%s: %s dropped %0d words, more than the %0d allowed", what, lane_name(lane),
++                     drops, bound));
 +    end
 +  endtask
 +
++  // Sample 0 of a turn in the two lanes, to show which reaches the core first
++  function automatic string first_lane(int turn);
++    real lead;
++    lead = lane_count_time(LANE_ADCB, 256 * longint'(turn)) - lane_count_time(LANE_ADCA, 256 * longint'(turn));
++    return $sformatf("ADC %s sample 0 of turn %0d first by %0.2f ns", lead >= 0.0 ? "A's" : "B's", turn,
++                     lead >= 0.0 ? lead : -lead);
++  endfunction
++
 +  // An ADC lane off for three turns. The core loses lock 64 core cycles after
 +  // the lane's last word and publishes no kick turn after the one computed
-+  // from the last whole core turn. While it hunts, it also drops the other
-+  // lane's turn starts, so that lane's FIFO never fills. When the lane writes
-+  // again from sample 0 of turn M, the two turn starts of M pair, and the
-+  // core relocks once, at turn M, whatever the turn offset. Where the lane's
-   // start is free between two turns, the bench relocks the core at a known
-   // turn afterwards.
++  // from the last whole core turn. While it hunts, it drops each turn start
++  // of the other lane after 8 cycles alone, and that lane's FIFO can fill
++  // behind it once a turn. When the lane writes again from sample 0 of turn
++  // M, the two turn starts of M pair, and the core relocks once, at turn M,
++  // whatever the turn offset. Where the lane's start is free between two
++  // turns, the bench relocks the core at a known turn afterwards.
    task automatic lane_adc_trial(int lane, int off_point, int on_point);
      lane_outcome_t outcome;
 -    logic [15:0] gaps_address;
@@ -279,12 +311,13 @@
      logic [31:0] gaps_before;
 +    logic [31:0] other_before;
 +    logic [31:0] other_hunting;
++    logic [31:0] other_relocked;
      logic [31:0] value;
 +    realtime arrival;
      int off_turn;
      int on_turn;
      int stop_first;
-@@ -1971,13 +2041,13 @@
+@@ -1971,13 +2072,13 @@
      int start_first;
      int start_last;
      int relock;
@@ -302,14 +335,16 @@
  
      // Off
      off_turn = turn_now() + 2;
-@@ -1987,28 +2057,33 @@
+@@ -1987,28 +2088,42 @@
      if (stop_first != stop_last) lane_plan(lane_last_kick(stop_first) + 1, 1'b0, 1'b1);
      u_dac.set_plan(lane_last_kick(stop_last) + 1, lane_last_kick(stop_last) + 48, PLAN_ZERO, 0, 1'b0);
  
 -    // On, and the relock that follows
-+    // The other lane drops words only before the lock loss
++    // Drops of the other lane in the stall, read before the write that
++    // enables the lane again
 +    wait_count(256 * longint'(off_turn + 1) + 128);
-+    check_stall_drops(other_lane(lane), other_before, what, other_hunting);
++    check_absence_drops(other_lane(lane), other_before, 1'b1, off_turn + 1 - stop_first, what,
++                        other_hunting);
 +
 +    // On, with the stimulus and kicks of the relock turn planned before it
      on_turn = off_turn + 3;
@@ -338,18 +373,25 @@
 +                     relocks_before[15:0], value[15:0]));
      end
 -    expect_reg(gaps_address, gaps_before, {what, ", gaps of the lane"});
++    if (relock < 0) relock = start_last;
 +    expect_reg(gaps_register(lane), gaps_before, {what, ", gaps of the lane"});
-+    expect_reg(gaps_register(other_lane(lane)), other_hunting, {what, ", gaps of the other lane"});
++    check_absence_drops(other_lane(lane), other_hunting, 1'b0, relock - off_turn - 2, what,
++                        other_relocked);
      sent = 1'b0;
      if (stop_first != stop_last) lane_kick_sent(lane_last_kick(stop_first) + 1, what, sent);
 -    $display("%s: lane off from turn %0d, on from turn %0d, relock at turn %0d", what,
 -             sent ? stop_last : stop_first, relock - 1, relock);
-+    $display("%s: lane off from turn %0d, on and relocked at turn %0d", what,
-+             sent ? stop_last : stop_first, relock);
++    $display("%s: lane off from turn %0d, on and relocked at turn %0d, %s", what,
++             sent ? stop_last : stop_first, relock, first_lane(relock));
++
++    // Neither lane drops a word once locked
++    wait_count(256 * longint'(start_last + 3));
++    expect_reg(gaps_register(lane), gaps_before, {what, ", gaps of the lane after the relock"});
++    expect_reg(gaps_register(other_lane(lane)), other_relocked, {what, ", gaps of the other lane after the relock"});
  
      // A relock at a known turn where the lane's start was free
      if (start_first != start_last) begin
-@@ -2024,8 +2099,66 @@
+@@ -2024,8 +2139,74 @@
      wait_count(256 * longint'(relock + 15));
    endtask
  
@@ -361,8 +403,9 @@
 +  // other lane's turn start in between and relocks at the next turn start.
 +  task automatic lane_reset_trial(int lane);
 +    logic [31:0] relocks_before;
++    logic [31:0] gaps_relocked;
 +    logic [31:0] other_before;
-+    logic [31:0] other_after;
++    logic [31:0] other_relocked;
 +    logic [31:0] value;
 +    int reset_turn;
 +    int reset_samples;
@@ -391,7 +434,14 @@
 +      fail($sformatf("%s: RELOCKS went from %0d to %0d, expected one relock", what,
 +                     relocks_before[15:0], value[15:0]));
 +    end
-+    check_stall_drops(other_lane(lane), other_before, what, other_after);
++    check_absence_drops(other_lane(lane), other_before, 1'b1, relock - reset_turn - 1, what,
++                        other_relocked);
++    read_value(gaps_register(lane), gaps_relocked);
++    $display("%s: %s", what, first_lane(relock));
++
++    wait_count(256 * longint'(relock + 3));
++    expect_reg(gaps_register(lane), gaps_relocked, {what, ", gaps of the lane after the relock"});
++    expect_reg(gaps_register(other_lane(lane)), other_relocked, {what, ", gaps of the other lane after the relock"});
 +    wait_count(256 * longint'(relock + 15));
 +  endtask
 +
@@ -418,7 +468,7 @@
      dco_period_ns = dco_ns;
      u_adca.period_ns = dco_period_ns * dco_skew;
      u_adcb.period_ns = dco_period_ns * dco_skew;
-@@ -2044,11 +2177,22 @@
+@@ -2044,11 +2225,24 @@
      end
      wait_checked(turn_now() - 2);
      expect_error_counters(0, 0, 0);
@@ -426,6 +476,8 @@
 +    use_turn_offset(low_offset);
 +    set_adcb_lag(0.5);
 +    start_case(200.0);
++    wait_count(256 * longint'(relock_turn + 2) + 128);
++    check_relock(relock_turn, "start with ADC B half a period behind ADC A");
 +    wait_count(256 * longint'(first_active_turn + 2));
 +    lane_adc_trial(LANE_ADCA, 0, 2);
 +    lane_adc_trial(LANE_ADCB, 4, 4);
@@ -443,7 +495,7 @@
    endtask
  
    task automatic run_test(string name);
-@@ -2100,6 +2244,7 @@
+@@ -2100,6 +2294,7 @@
      scan_en = 1'b0;
      scan_in = 2'b00;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
