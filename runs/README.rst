@@ -281,3 +281,73 @@ the run was made from.
      - 0
      - 28 groups passed
      - release_1_0.rst
+   * - 27
+     - 24f826e
+     - ECO trial of the first 1.1 patch, whole sign-off with release 1.0's bench; bench fails as expected
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 97 cells added, 36 removed, 0 moved
+     - release_1_1.rst
+   * - 28
+     - 24f826e
+     - release 1.0 from a clean checkout (make signoff-1.0); OPEN, routing only
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - final DEF equal to run 24's
+     - release_1_1.rst
+   * - 29
+     - 24f826e to ab6006f
+     - 1.1 bench probes of the first patch; fresh turn starts dropped at 64 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_1.rst
+   * - 30
+     - ab6006f
+     - ECO from a clean checkout with the bench reached so far; stopped after the layout and logic groups
+     - passed (42 of 42)
+     - 0.00
+     - passed
+     - 0
+     - 0
+     - 146 cone cells, 24 register inputs
+     - release_1_1.rst
+   * - 31
+     - 3569f2a (release 1.1)
+     - ECO sign-off from a clean checkout, make eco-signoff SIGNOFF_FLAGS=--record; FAIL on routing top_layer alone (row keyed to release 1.0 only, added after), bench, coverage, mutants and gatesim open on W12
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 151 cells added, 51 removed, 0 moved, 329 nets rerouted
+     - release_1_1.rst
+   * - 32
+     - ab6006f
+     - hand-off views from the ECO's database; 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view read back
+     - release_1_1.rst
+   * - 33
+     - 3569f2a
+     - CI on a clean clone with an empty HOME; 7 of 7 steps passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42 minutes, beside run 31
+     - release_1_1.rst

@@ -11,25 +11,30 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout of release 1.0](runs/routed.png)
+![Routed layout of release 1.1](runs/routed_1_1.png)
 
-The picture is the final layout of release 1.0 (run 24 of
-[runs/](runs/README.rst), commit b061386, `make routed-picture`): a 2480 um
-square die with its pad ring, the six SRAMs in the core and the process
-monitor keep-out in the north-east corner.
+The picture is the final layout of release 1.1 (run 31 of
+[runs/](runs/README.rst), `make eco-picture`): a 2480 um square die with its
+pad ring, the six SRAMs in the core and the process monitor keep-out in the
+north-east corner. It is release 1.0's layout with the ECO's 151 cells
+placed in free sites.
 
 ## Status
 
-Release 1.0 is **not signed off**: the sign-off command, which judges every
-result, gave SIGNOFF OPEN. The whole `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of the release commit (run 24) passed 27 groups,
-among them the bench, coverage and mutants, gate-level simulation,
-equivalence, crossings, setup and hold in both modes at every corner,
-clocks and port skews, electrical rules, power, IR drop, DRC and LVS. One
-item is open: the routing check's `top_layer`, listed in `signoff/pending`
-with a reason that starts with `tool:`, since it is a fault of the sign-off
-command and not of the design (see Open items). The project's own checks
-(reset, scan flush, flat timing, floorplan) passed on the same layout.
+Neither release is signed off. Release 1.0 gave SIGNOFF OPEN from a clean
+checkout (run 24, repeated as run 28 with the same verdict and the same
+final layout): 27 groups passed, and the only open item is the routing
+check's `top_layer`, listed in `signoff/pending` with a reason that starts
+with `tool:`, since it is a fault of the sign-off command and not of the
+design (see Open items). The project's own checks (reset, scan flush, flat
+timing, floorplan) passed on its final layout.
+
+Release 1.1 is the functional ECO on that layout (see Release 1.1 below).
+Its sign-off from a clean checkout (run 31) passed 24 groups and is not
+signed off: routing `top_layer` failed on a pending row that named release
+1.0 only (now added for the ECO), and the bench, coverage, mutants and
+gate-level simulation are open on W12, a stale kick turn that the new bench
+found and that release 1.0 has too.
 
 ## Targets and results
 
@@ -56,6 +61,47 @@ Every figure is from run 24 (commit b061386) unless the row says otherwise.
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
 run 24. The records of every run are in [runs/](runs/README.rst).
+
+## Release 1.1
+
+Release 1.1 changes one function of release 1.0 as a functional ECO on its
+final layout: an ADC lane that comes back after a disable, a DCO stop or a
+lane reset gives one relock, at the first turn whose start both lanes write
+(design review W11; interface, section Lane enables). Release 1.0's
+sources are unchanged; `eco/` holds the RTL and bench patches, and
+[runs/release_1_1.rst](runs/release_1_1.rst) the record of the ECO.
+
+Release 1.1 is commit **3569f2a**. The ECO copies 146 new cells into the
+inputs of 24 registers (the read pointers of both ADC FIFOs and the phase
+detector's stall counter), removes the 51 cells of the old logic, adds 5
+fanout buffers and reroutes the changed nets, with every start cell in
+place and the pad ring, grid, clock trees and scan chains unchanged.
+`make signoff` rebuilds release 1.0 and then the ECO, and runs the sign-off
+command and the project's own checks on both final layouts; `make handoff`
+now builds the views from the ECO's database, under
+`build/cbfb_chip_eco1/handoff/`.
+
+Sign-off of the ECO (`cbfb_chip-eco1`, run 31): SIGNOFF FAIL with 24 groups passed, among them
+frozen (151 cells added, 51 removed, none moved or resized, 329 nets
+rerouted, all within the ECO's goals), equivalence with the patched RTL's
+netlist, crossings, setup +0.102 ns and hold +0.114 ns, DRC and LVS. The one
+failure is the routing check's `top_layer`, whose `tool:` row named release
+1.0 only; the row for the ECO was added after the run, and a routing-only
+run with it gave OPEN. Bench, coverage, mutants and gate-level simulation are
+open on W12. The own checks (reset, scan flush, flat timing, floorplan)
+passed on the ECO's layout.
+
+Open items of the release:
+
+- W12: with `TURN_OFFSET` 0, an ADC lane that stops exactly on a core turn
+  boundary makes the DAC play a stale kick turn. The ECO's new bench found
+  it, release 1.0 has it too, and it is not fixed; its run stays in the
+  bench and is listed in `signoff/pending`, with the coverage and mutant
+  checks that stop at it.
+- The routing check's `tool:` row, as for release 1.0.
+- While one ADC lane is away, the other lane's gap counter can step once a
+  turn (up to 3 words at 100 MHz), since words pile up behind a waiting
+  turn start; the bench's bound on that is tight.
 
 ## Release 1.0
 
