@@ -277,14 +277,44 @@ so that they are not lost. The status column says which have a fix.
        24 and 0) and 64 MHz (24 and 7), and a lane reset across a turn
        start; ``dco_stop`` and ``dco_slip`` check the relock after a DCO
        stop. The same bench fails on release 1.0's RTL (runs/release_1_1.rst).
+       The running lane still drops words while the other lane is off: in
+       the stall before the lock loss, and behind each turn start that
+       waits alone (up to 3 words a turn at 100 MHz). We bound them exactly
+       rather than remove them. A probe that dropped a turn start at once
+       while the absent lane's counter reload was outstanding kept the FIFO
+       drained, but at 100 MHz with ``TURN_OFFSET`` 24 it also dropped the
+       running lane's fresh turn start when ADC A came back, whose first
+       word reached the core later, and the core relocked a turn late
+       (run 34). The 8-cycle wait is what lets the returning lane's first
+       turn start arrive, and telling the two cases apart would need new
+       registers in the ECO. The interface's Lane enables section states
+       the bound as formulas of the two periods, and the bench checks
+       exactly that bound.
    * - W12
      - With ``TURN_OFFSET`` 0, when an ADC lane stops exactly on a core turn
        boundary, the DAC plays kick turn N-2's samples for the last kick
        turn N (kick turns 30 and 51 of the release 1.1 bench's
        ``lane_off,lane_enable`` run, 256 of 256 samples wrong). Release
-       1.0's RTL does the same. The likely cause, not yet confirmed by a
-       probe: the kick buffer is chosen by the core's turn number, which
-       only moves at the next turn start, so kick turn N is written into
-       kick turn N-1's buffer and published.
-     - open: not fixed by the release 1.1 ECO. The failing run stays in the
-       ECO's bench and is listed in ``signoff/pending``.
+       1.0's RTL does the same. Cause, confirmed by a probe on the failing
+       case (run 34): the tail of core turn T starts once bunch 15's
+       deviation arrives, 8 core cycles after the last pair of the turn,
+       and takes its kick buffer, history slot and pilot job from the first
+       pair of turn T+1, which normally came a cycle or two after that last
+       pair. A lane that stops on the boundary never delivers that pair, so
+       the tail of turn 29 ran with the turn number still 29, wrote buffer 1
+       (kick turn 29's) and was published as kick turn 30, whose buffer 0
+       still held kick turn 28. A second probe that only corrected the
+       buffer still played wrong samples, since the pilot job of the kick
+       turn had not run.
+     - fixed in release 1.1: a tail that starts while the last pair of its
+       turn is the newest one taken counts that turn as over. It writes the
+       next kick turn's buffer and history slot, its pilot job starts with
+       bunch 15's deviation, and a turn start that comes late starts no
+       second one. Making the tail wait for the next pair instead would also
+       have fixed it, but changed the function of 366 register inputs,
+       more than the ECO's cone step could take. The interface's Lane
+       enables section gives the last kick turn played for each stop
+       point. Left as it is: the older taps' enables still follow the turn
+       count, so a pair that comes 8 or more core cycles late, without a
+       lock loss, in the first 16 turns after a relock enables a tap one
+       turn late; no bench case makes a late pair.

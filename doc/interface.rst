@@ -374,12 +374,34 @@ takes, so in simulation the turn changes within a narrower part of the
 window. Only a write that arrives within the last 27 samples before an apply
 edge can miss it.
 
-An ADC lane that writes no word from sample 0 of turn N on leaves the core's
-last whole turn as the one that ends before that sample. Kick turn N is then
-the last one published if ``TURN_OFFSET`` is 0, and kick turn N-1 otherwise.
-The core loses lock 64 core cycles after the lane's last word, and the kicks
-that follow go out as zero and count as underruns, as after any lock loss.
-The gap counter of a disabled lane stays still.
+An ADC lane that stops leaves the core's last whole turn T as the last turn
+whose 256 pairs the core took. Kick turn T+1 is then the last one published,
+and it plays the samples computed for it. The core loses lock 64 core cycles
+after the lane's last word, and the kicks that follow go out as zero and
+count as underruns, as after any lock loss. With ``TURN_OFFSET`` k, the
+core's turn M runs from sample k of ADC turn M to sample k-1 of turn M+1, so
+for a lane that writes no word from sample s of its turn N on:
+
+.. list-table:: Last kick turn played after a lane stop
+   :header-rows: 1
+
+   * - Stop sample s
+     - Last whole core turn
+     - Last kick turn played
+     - First kick turn sent as zeros
+   * - s >= k (s = k is a stop on the core turn boundary)
+     - N-1
+     - N
+     - N+1
+   * - s < k
+     - N-2
+     - N-1
+     - N
+
+A disabled lane stops at s = 0, so kick turn N is the last one played if
+``TURN_OFFSET`` is 0, and kick turn N-1 otherwise. A DCO stop or a lane
+reset can stop a lane at any sample. The gap counter of a disabled lane
+stays still.
 
 An ADC lane enabled again writes from sample 0 of its turn M on, and the
 core relocks at turn M. While the lane was off, the hunting core kept the
@@ -391,9 +413,36 @@ relock comes at its pair with sample index ``TURN_OFFSET`` for any turn
 offset. ``RELOCKS`` counts one relock for the enable, and the kicks follow
 the relock at M as the specification's Timebase and relock section gives. The
 same holds after a DCO stop or a lane reset. The core never pairs a word
-written before the lane went off with one written after it. The other lane's
-gap counter can step once a turn while the lane is off, when its FIFO fills
-behind a waiting turn start, and stays still from the relock on.
+written before the lane went off with one written after it.
+
+The other lane's FIFO fills, and its gap counter steps, in the stall before
+the lock loss and behind each of its turn-start words that waits while the
+lane is off. The FIFO holds 8 words, and the lane sees a pop four of its DCO
+edges after it. A turn-start word shows at the core at most 3 core cycles
+after it is written and waits 8, and the stall lasts from at most one sample
+and 4 core cycles after the other lane's last word to 72 core cycles later,
+when the hunting core drops the waiting turn start. With T_CORE and T_DCO the
+periods of the core clock and the running lane's DCO, the running lane drops
+at most:
+
+.. list-table:: Words the running lane drops while the other lane is off
+   :header-rows: 1
+
+   * - Cause
+     - Words
+     - 100 MHz
+     - 64 MHz
+   * - The stall before the lock loss, once
+     - floor(76 T_CORE / T_DCO) - 3
+     - 52
+     - 32
+   * - Each later turn start that waits alone
+     - floor(11 T_CORE / T_DCO) - 4, and not below 0
+     - 3
+     - 1
+
+The figures are for T_CORE 7.2727 ns. The counter stays still from the
+relock on.
 
 Release 1.0 behaves differently, and parts of it exist. Its hunting core held
 the other lane's turn-start word at the head of that lane's FIFO, which filled
@@ -402,6 +451,13 @@ sample 0 of turn M, lost lock at the gap bit eight pairs later, and the core
 relocked at turn M+1. With ``TURN_OFFSET`` below 8 the first pairing reached
 its relock pair before the gap, so ``RELOCKS`` counted two relocks for the one
 enable.
+
+Release 1.0 can also play a stale kick turn. Its tail took the kick buffer
+and the pilot job from the first pair of the next turn. When a lane stops
+on the core turn boundary (s = k above), that pair never comes, and release
+1.0 writes kick turn N into the buffer of kick turn N-1 and publishes it, so
+the DAC plays the samples of kick turn N-2 for kick turn N. Stops at any
+other sample play as the table gives.
 
 For example, at 100 MHz with ``TURN_OFFSET`` 24, a write of 0x6 that arrives
 300 ns before ADC A captures sample 0 of turn 61 stops ADC A from turn 61, and

@@ -224,9 +224,11 @@ fresh turn start is never dropped. No pair therefore ever holds a word from
 before a lane's absence with one from after it. When the lane returns, the
 lock pair is the first turn start that both lanes write after its return,
 and the relock comes in that turn. Words pile up behind each waiting turn
-start, so at 100 MHz the other lane's FIFO can fill and drop words once a
-turn while the lane is away, which its gap counter counts. Those words are
-discarded while hunting. Release 1.0 held the waiting word instead, and
+start, so the other lane's FIFO can fill and drop words once a turn while
+the lane is away, which its gap counter counts (the interface's Lane enables
+section bounds them). The wait cannot be shorter, because the returning
+lane's first turn start reaches the core up to a sample and a synchronizer
+later than the other lane's. Those words are discarded while hunting. Release 1.0 held the waiting word instead, and
 relocked one turn later, after a first pairing that met the gap of the
 filled FIFO.
 
@@ -560,7 +562,9 @@ during turn T, and the rest after it, so every kick turn computed from a turn
 that starts after the write uses the new values.
 
 If the lanes stop at the end of a turn, that turn's tail runs with the copy
-taken at its own start.
+taken at its own start. It is still the tail of kick turn T+1, with its own
+kick buffer, history slot and pilot job, although the first pair of turn
+T+1, which sets them otherwise, never comes.
 
 Kick buffer and DAC lane
 ========================
