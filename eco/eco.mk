@@ -65,6 +65,15 @@ $(ECO_BUILD)/eco1.odb $(ECO_BUILD)/eco1.def $(ECO_BUILD)/eco1.v &: flow/function
 
 $(ECO_BUILD)/eco1.odb $(ECO_BUILD)/eco1.def $(ECO_BUILD)/eco1.v: private THREADS = 8
 
+# The edits and the placement alone, for the ECO's size before routing
+$(ECO_BUILD)/eco1_placed.odb: flow/functional_eco.tcl $(BACK_END_COMMON) $(BUILD)/eco.odb $(ECO_BUILD)/cones/cones.tcl
+	ECO_START=$(abspath $(BUILD)/eco.odb) ECO_PATCH=$(abspath $(ECO_BUILD)/cones/cones.tcl) ECO_TO=eco1 ECO_STOP=placed \
+	  ECO_BUILD_DIR=$(abspath $(ECO_BUILD)) $(PNR_RUN) -log $(ECO_BUILD)/eco1_placed.log flow/functional_eco.tcl
+
+$(ECO_BUILD)/eco1_placed.odb: private THREADS = 8
+
+eco1-placed: $(ECO_BUILD)/eco1_placed.odb
+
 $(ECO_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
 	cp $< $@
 
@@ -100,9 +109,10 @@ eco-checks: $(ECO_BUILD)/eco1.def $(ECO_BUILD)/scan_chains.txt
 	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-final-bad FLOORPLAN_BUILD=$(ECO_BUILD) FLOORPLAN_STAGE=eco1 || result=1; \
 	exit $$result
 
-# Continuous integration of the ECO: lock, design and bench on the patched copy
+# Continuous integration of the ECO, the design that ships: lock, design,
+# bench, coverage and mutants on the patched copy
 eco-ci: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco1
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco1
 
 # The patched bench on release 1.0's RTL must fail. The record of that run
 # keeps its failing lines.

@@ -329,7 +329,7 @@ report_check_types -max_fanout -max_slew -max_capacitance -violators
 write_db $build_dir/${to}_placed.odb
 
 # Wires of the changed nets
-set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
@@ -343,13 +343,22 @@ foreach net [$block getNets] {
     }
   }
   if {$moved} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+    lappend changed_nets $net
   }
 }
-puts "$to: $changed nets routed anew"
+puts "$to: [llength $changed_nets] nets routed anew"
+
+# ECO_STOP=placed ends the stage here, so that the edit's size is known
+# before anything is routed.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+  exit
+}
+
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
 
 # Detailed route, antennas and fill
