@@ -325,6 +325,25 @@ check_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Sizes of the new cells
+# The cones come at synthesis' sizes, and some now drive wires between units.
+# Only new cells may change: every start cell is dont_touch, and the repair
+# only resizes, with no change to the clock trees.
+estimate_parasitics -placement
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 0.1 -sequence size -skip_last_gasp
+foreach inst $locked {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 report_check_types -max_fanout -max_slew -max_capacitance -violators
 write_db $build_dir/${to}_placed.odb
 
