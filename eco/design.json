@@ -76,6 +76,7 @@
       "build/cbfb_chip_eco1/src/tb/dac_checker.sv",
       "build/cbfb_chip_eco1/src/tb/gap_model.sv",
       "build/cbfb_chip_eco1/src/tb/scan_monitor.sv",
+      "build/cbfb_chip_eco1/src/tb/lane_tests.sv",
       "build/cbfb_chip_eco1/src/tb/cbfb_tb.sv"
     ],
     "inc": [],
@@ -91,12 +92,12 @@
       "+test=cases +cases=build/cbfb_chip_eco1/src/tests/cases",
       "+test=soft_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/cbfb_chip_eco1/src/tests/cases",
       "+test=chip_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +cases=build/cbfb_chip_eco1/src/tests/cases",
-      "+test=dco_stop +seed=6 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=dco_stop,underrun +seed=6 +cases=build/cbfb_chip_eco1/src/tests/cases",
       "+test=dco_slip +seed=10 +cases=build/cbfb_chip_eco1/src/tests/cases",
       "+test=lane_off,lane_enable +seed=11 +cases=build/cbfb_chip_eco1/src/tests/cases",
-      "+test=packets +seed=7 +cases=build/cbfb_chip_eco1/src/tests/cases",
-      "+test=settings +seed=8 +cases=build/cbfb_chip_eco1/src/tests/cases",
-      "+test=underrun +seed=9 +cases=build/cbfb_chip_eco1/src/tests/cases"
+      "+test=packets,settings +seed=7 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=lane_stop +seed=12 +cases=build/cbfb_chip_eco1/src/tests/cases",
+      "+test=lane_stop +dco_ns=15.625 +seed=13 +cases=build/cbfb_chip_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
