@@ -266,17 +266,26 @@ so that they are not lost. The status column says which have a fix.
        pairing reached its relock pair first, so ``RELOCKS`` counted two
        relocks for one enable.
      - fixed in release 1.1 by a functional ECO: while hunting, a turn start
-       is dropped once the other FIFO has stayed empty for 8 core cycles in a
-       row, so the present lane's FIFO is kept drained and the core relocks
-       once, at turn M. A first patch counted 8 cycles with either FIFO
-       empty, which dropped fresh turn starts at 64 MHz when the two DCOs sat
-       half a period apart (a bench probe); the count now restarts on every
-       word. The ECO's bench run ``lane_off,lane_enable`` checks the
-       relock turn, ``RELOCKS``, both lanes' gap counts and the kicks for
-       each ADC lane at five points of a turn, at 100 MHz (``TURN_OFFSET``
-       24 and 0) and 64 MHz (24 and 7), and a lane reset across a turn
-       start; ``dco_stop`` and ``dco_slip`` check the relock after a DCO
-       stop. The same bench fails on release 1.0's RTL (runs/release_1_1.rst).
+       that has waited 8 core cycles for the other lane's is dropped, so the
+       present lane's FIFO is kept drained and the core relocks once, at
+       turn M. A first patch counted 8 cycles with either FIFO empty, which
+       dropped fresh turn starts at 64 MHz when the two DCOs sat half a
+       period apart (a bench probe). A second restarted the wait on every
+       word of the other lane, and the bench's ``lane_stop`` runs found that
+       when ADC B, halted after sample 1 of a turn, came back just after ADC
+       A's turn start had reached the head of its FIFO, B's first words kept
+       that start waiting for B's next turn start, so the core paired two
+       turn starts a turn apart, relocked twice and ADC A dropped 257
+       words. The wait is now a plain
+       count from the turn start's arrival. The ECO's bench run
+       ``lane_off,lane_enable`` checks the relock turn, ``RELOCKS``, both
+       lanes' gap counts and the kicks for each ADC lane at five points of
+       a turn, at 100 MHz (``TURN_OFFSET`` 24 and 0) and 64 MHz (24 and 7),
+       and a lane reset across a turn start; ``lane_stop`` checks the same
+       after DCO halts on, one sample before and one sample after a core
+       turn boundary; ``dco_stop,underrun`` and ``dco_slip`` check the
+       relock after a DCO stop. The same bench fails on release 1.0's RTL
+       (runs/release_1_1.rst).
        The running lane still drops words while the other lane is off: in
        the stall before the lock loss, and behind each turn start that
        waits alone (up to 3 words a turn at 100 MHz). We bound them exactly

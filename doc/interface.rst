@@ -405,9 +405,9 @@ stays still.
 
 An ADC lane enabled again writes from sample 0 of its turn M on, and the
 core relocks at turn M. While the lane was off, the hunting core kept the
-other lane's FIFO drained: a turn-start word that waits at the head of a FIFO
-is dropped once the other FIFO has been empty for 8 core cycles in a row, as
-every other word is while hunting. The lock pair is therefore sample 0 of
+other lane's FIFO drained: a turn-start word that has waited 8 core cycles at
+the head of a FIFO for the other lane's is dropped, as every other word is
+while hunting. The lock pair is therefore sample 0 of
 turn M in both lanes, whichever of them reaches the core first, and the
 relock comes at its pair with sample index ``TURN_OFFSET`` for any turn
 offset. ``RELOCKS`` counts one relock for the enable, and the kicks follow
@@ -419,11 +419,13 @@ The other lane's FIFO fills, and its gap counter steps, in the stall before
 the lock loss and behind each of its turn-start words that waits while the
 lane is off. The FIFO holds 8 words, and the lane sees a pop four of its DCO
 edges after it. A turn-start word shows at the core at most 3 core cycles
-after it is written and waits 8, and the stall lasts from at most one sample
-and 4 core cycles after the other lane's last word to 72 core cycles later,
-when the hunting core drops the waiting turn start. With T_CORE and T_DCO the
-periods of the core clock and the running lane's DCO, the running lane drops
-at most:
+after it is written and waits 8. In the stall, the running lane's word that
+pairs with the other lane's last word is popped at most one sample and 4 core
+cycles after it is written. No pair is popped for the next 64 core cycles,
+and the running lane's turn start then waits 8 more before the hunting core
+drops it. The FIFO holds the 8 words after the popped one. With T_CORE and
+T_DCO the periods of the core clock and the running lane's DCO, the running
+lane drops at most:
 
 .. list-table:: Words the running lane drops while the other lane is off
    :header-rows: 1
@@ -433,9 +435,9 @@ at most:
      - 100 MHz
      - 64 MHz
    * - The stall before the lock loss, once
-     - floor(76 T_CORE / T_DCO) - 3
-     - 52
-     - 32
+     - floor(76 T_CORE / T_DCO) - 4
+     - 51
+     - 31
    * - Each later turn start that waits alone
      - floor(11 T_CORE / T_DCO) - 4, and not below 0
      - 3

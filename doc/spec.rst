@@ -216,19 +216,20 @@ When lock is lost, the bucket being filled and any bucket not yet through
 the phase detector are dropped.
 
 While hunting, a turn-start word waits at the head of its FIFO for the other
-lane's. If the other FIFO then stays empty for 8 core cycles in a row, the
-other lane is stopped, disabled or in reset, and the waiting word is dropped
-too. While both lanes run, each FIFO empties for about five core cycles at
-most (see Counter reload), and any word that arrives restarts the count, so a
-fresh turn start is never dropped. No pair therefore ever holds a word from
-before a lane's absence with one from after it. When the lane returns, the
-lock pair is the first turn start that both lanes write after its return,
-and the relock comes in that turn. Words pile up behind each waiting turn
-start, so the other lane's FIFO can fill and drop words once a turn while
-the lane is away, which its gap counter counts (the interface's Lane enables
-section bounds them). The wait cannot be shorter, because the returning
-lane's first turn start reaches the core up to a sample and a synchronizer
-later than the other lane's. Those words are discarded while hunting. Release 1.0 held the waiting word instead, and
+lane's for at most 8 core cycles, and is then dropped too. The other lane's
+words that arrive meanwhile are dropped as usual and do not restart the
+wait. While both lanes run, the two turn starts of a turn reach the core
+within a sample and a synchronizer of each other, so a fresh turn start is
+never dropped. A longer wait means that the other lane is stopped, disabled
+or in reset, or came back within the turn, and the word could only pair
+with a later turn's. No pair therefore ever holds a word from before a
+lane's absence with one from after it. When the lane returns, the lock pair
+is the first turn start that both lanes write after its return, and the
+relock comes in that turn. Words pile up behind each waiting turn start, so
+the other lane's FIFO can fill and drop words once a turn while the lane is
+away, which its gap counter counts (the interface's Lane enables section
+bounds them). The wait cannot be shorter, because it must cover the skew
+between the two lanes' turn starts. Those words are discarded while hunting. Release 1.0 held the waiting word instead, and
 relocked one turn later, after a first pairing that met the gap of the
 filled FIFO.
 

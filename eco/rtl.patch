@@ -105,30 +105,31 @@
    output logic [15:0]               turn_index,
    output logic                      relock,
    output logic [TURN_TAG_BITS-1:0]  relock_turn,
-@@ -121,9 +122,19 @@
+@@ -121,9 +122,20 @@
  
    // While hunting, each side drops words until its head is a turn start.
    // Gap bits are not checked then, because the lock pair sits at sample 0
 -  // whatever was dropped before it.
 -  assign adca_ren = tracking ? pair_pop : beam_ready && (!beam_start || lock_pair);
 -  assign adcb_ren = tracking ? pair_pop : reference_ready && (!reference_start || lock_pair);
-+  // whatever was dropped before it. A turn start is dropped too once the
-+  // other FIFO has stayed empty for RELOAD_LIMIT cycles while it waited.
-+  // The other lane is then stopped, disabled or in reset, so the word could
-+  // only pair with a later turn's. While both lanes run, the other FIFO
-+  // empties for a few cycles at a time, which restarts the wait.
++  // whatever was dropped before it. A turn start is dropped too once it has
++  // waited RELOAD_LIMIT cycles for the other lane's. While both lanes run,
++  // the other turn start comes within a sample and a synchronizer of it.
++  // Otherwise the other lane is stopped, disabled, in reset or coming back
++  // within a turn, so the word could only pair with a later turn's. The
++  // other lane's words that arrive meanwhile are dropped and do not restart
++  // the wait.
 +  logic waiting;
 +  logic stale;
 +
-+  assign waiting = !tracking && (beam_ready && beam_start) != (reference_ready && reference_start) &&
-+                   !(beam_ready && reference_ready);
++  assign waiting = !tracking && (beam_ready && beam_start) != (reference_ready && reference_start);
 +  assign stale = waiting && stall_count == 6'(RELOAD_LIMIT - 1);
 +  assign adca_ren = tracking ? pair_pop : beam_ready && (!beam_start || lock_pair || stale);
 +  assign adcb_ren = tracking ? pair_pop : reference_ready && (!reference_start || lock_pair || stale);
  
    // The turn offset is read only at the lock pair. A new copy taken at a
    // turn start therefore moves no boundary before the relock it requests.
-@@ -153,7 +164,8 @@
+@@ -153,7 +165,8 @@
          position <= pair_position + 8'd1;
        end
  
@@ -138,7 +139,7 @@
          stall_count <= stall_count + 6'd1;
        end else begin
          stall_count <= '0;
-@@ -163,6 +175,11 @@
+@@ -163,6 +176,11 @@
  
    assign locked = state == RUN;
  
