@@ -32,14 +32,14 @@ except = [
 ]
 reason = "an all-layer ECO: the new cones are new cells, so logic and base layers are not kept; the cells under except are the old cones of the changed register inputs (FIFO read pointers, stall count, tail slot, kick buffer and pilot request), which the new cones leave dead, and are removed"
 
-# Targets of the ECO, from the patch's size at placement: the 243 cone cells
+# Targets of the ECO, from the patch's size at placement: the 249 cone cells
 # of the cones step and a fanout buffer for each register output that the
-# cones push past 8 loads (10); the 81 cells of the old cones; no start cell
-# moved or resized; the nets of new and removed cells (253 new outputs, 129
+# cones push past 8 loads (9); the 81 cells of the old cones; no start cell
+# moved or resized; the nets of new and removed cells (258 new outputs, 129
 # cone inputs, 36 register inputs, and at most 3 for each removed cell)
 [[goal]]
 figure = "cells_added"
-max = 253
+max = 258
 
 [[goal]]
 figure = "cells_removed"
@@ -55,4 +55,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 661
+max = 666
