@@ -144,7 +144,7 @@ result. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, coverage and mutant checks of sign-off, the model's tests, the flow through placement with its checks, the equivalence check of the placed netlist and the early sign-off run |
+| `make ci` | the test command, in three lanes side by side: release 1.0's lock, design and bench checks and the model's tests; the ECO's lock, design, bench, coverage and mutant checks on its patched copy; the flow through placement with its checks, the equivalence check of the placed netlist and the early sign-off run |
 | `make synth` | synthesis, with a cell count by unit |
 | `make placed` | floorplan, scan swap, grid, placement, scan stitching, detailed placement |
 | `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the ECO stage |
