@@ -307,7 +307,7 @@ so that they are not lost. The status column says which have a fix.
        1.0's RTL does the same. Cause, confirmed by a probe on the failing
        case (run 34): the tail of core turn T starts once bunch 15's
        deviation arrives, 8 core cycles after the last pair of the turn,
-       and takes its kick buffer, history slot and pilot job from the first
+       and took its kick buffer, history slot and pilot job from the first
        pair of turn T+1, which normally came a cycle or two after that last
        pair. A lane that stops on the boundary never delivers that pair, so
        the tail of turn 29 ran with the turn number still 29, wrote buffer 1
@@ -319,11 +319,18 @@ so that they are not lost. The status column says which have a fix.
        turn is the newest one taken counts that turn as over. It writes the
        next kick turn's buffer and history slot, its pilot job starts with
        bunch 15's deviation, and a turn start that comes late starts no
-       second one. Making the tail wait for the next pair instead would also
-       have fixed it, but changed the function of 366 register inputs,
-       more than the ECO's cone step could take. The interface's Lane
+       second one. Making the tail wait for the next pair instead was
+       tried, but changed the function of 366 register inputs, more than
+       the ECO's cone step could take (run 34). The interface's Lane
        enables section gives the last kick turn played for each stop
-       point. Left as it is: the older taps' enables still follow the turn
+       point. The ECO's bench runs ``lane_stop`` (100 and 64 MHz) check the
+       kick turns around 24 stops, on a core turn boundary, one sample
+       before and one after, at ``TURN_OFFSET`` 0 and 24, for both ADC
+       lanes, and ``lane_off,lane_enable`` keeps the failing case; they pass
+       on the ECO and fail on release 1.0's RTL (run 37). Left as it is:
+       the older taps' enables still follow the turn
        count, so a pair that comes 8 or more core cycles late, without a
        lock loss, in the first 16 turns after a relock enables a tap one
-       turn late; no bench case makes a late pair.
+       turn late, and a late pair that comes in the cycles between the
+       early pilot job's start and the tail's start starts a second job, which
+       steps the pilot phase twice; no bench case makes a late pair.
