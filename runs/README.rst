@@ -351,3 +351,83 @@ the run was made from.
      - n/a
      - 42 minutes, beside run 31
      - release_1_1.rst
+   * - 34
+     - 3569f2a to b066b9b
+     - bench probes: W12 cause confirmed (tail of turn 29 published as kick turn 30 from buffer 1); a drained-FIFO variant relocked a turn late; a tail that waits was too large for the cone step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench and cones only
+     - release_1_1.rst
+   * - 35
+     - 4a91dad
+     - routing tool row tried again with sign-off 1.6d, release 1.0's final layout; top_layer still fails on the 65 bond-pad nets
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - routing only
+     - release_1_1.rst
+   * - 36
+     - 81b28fa to 9726b35
+     - the fixed ECO's first layouts, sign-off groups without the bench; setup -0.113 before the new cells were sized, +0.102 after
+     - +0.102
+     - 0.00
+     - passed
+     - 0
+     - not run
+     - 258 cells added, 81 removed
+     - release_1_1.rst
+   * - 37
+     - b066b9b to 159c06a
+     - new bench (lane_stop runs): fails on release 1.0 with stale kick turns; on the W12 patch one stop relocked a turn late, fixed by the plain wait; then every run passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_1.rst
+   * - 38
+     - 6e093a6
+     - CI on a clean clone with an empty HOME, alone; 7 of 7 steps passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10.4 minutes
+     - release_1_1.rst
+   * - 39
+     - d3bcf52 (release 1.1)
+     - whole make signoff SIGNOFF_FLAGS=--record from a clean checkout; release 1.0 OPEN (routing tool row), ECO OPEN (routing tool row), 28 passed
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 258 cells added, 81 removed, 0 moved, 594 nets rerouted
+     - release_1_1.rst
+   * - 40
+     - d3bcf52
+     - ECO sign-off with the release bars (--release); FAIL on routing top_layer alone, 29 passed
+     - +0.102
+     - 0.00
+     - +0.114 (fast)
+     - 0
+     - 0
+     - record within 2% of run 39
+     - release_1_1.rst
+   * - 41
+     - d3bcf52
+     - hand-off views from the final ECO's database; 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view read back
+     - release_1_1.rst

@@ -13,10 +13,10 @@ lane.
 
 ![Routed layout of release 1.1](runs/routed_1_1.png)
 
-The picture is the final layout of release 1.1 (run 31 of
+The picture is the final layout of release 1.1 (run 39 of
 [runs/](runs/README.rst), `make eco-picture`): a 2480 um square die with its
 pad ring, the six SRAMs in the core and the process monitor keep-out in the
-north-east corner. It is release 1.0's layout with the ECO's 151 cells
+north-east corner. It is release 1.0's layout with the ECO's 258 cells
 placed in free sites.
 
 ## Status
@@ -30,11 +30,11 @@ design (see Open items). The project's own checks (reset, scan flush, flat
 timing, floorplan) passed on its final layout.
 
 Release 1.1 is the functional ECO on that layout (see Release 1.1 below).
-Its sign-off from a clean checkout (run 31) passed 24 groups and is not
-signed off: routing `top_layer` failed on a pending row that named release
-1.0 only (now added for the ECO), and the bench, coverage, mutants and
-gate-level simulation are open on W12, a stale kick turn that the new bench
-found and that release 1.0 has too.
+Its whole sign-off from a clean checkout (run 39, with release 1.0 first)
+gave SIGNOFF OPEN with 28 groups passed, frozen and every goal among them,
+and the same `tool:` routing row as the only open item. The project's own
+checks passed on its final layout. The run with the release bars (run 40)
+failed on that row alone, with 29 groups passed.
 
 ## Targets and results
 
@@ -59,49 +59,71 @@ Every figure is from run 24 (commit b061386) unless the row says otherwise.
 | Die area | at most 6,250,000 um2 | 6,150,400 um2 (2480 um square) | sign-off goal |
 | DRC, LVS | clean | clean (the kit's extra rules not run, since the design has over 10,000 cells) | sign-off |
 
+Release 1.1's figures (run 39) are the same to within a few picoseconds:
+setup +0.102 ns, hold +0.114 ns, port skew 0.434 ns, CORE insertion 2.464 ns
+and skew 0.344 ns, IR drop 0.85% and 95.7 mW, with its bench, coverage and
+mutant bars met on the patched copy (runs/release_1_1.rst, run 39).
+
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 24. The records of every run are in [runs/](runs/README.rst).
+run 39 (release 1.0's rows equal run 24's). The records of every run are in [runs/](runs/README.rst).
 
 ## Release 1.1
 
-Release 1.1 changes one function of release 1.0 as a functional ECO on its
-final layout: an ADC lane that comes back after a disable, a DCO stop or a
-lane reset gives one relock, at the first turn whose start both lanes write
-(design review W11; interface, section Lane enables). Release 1.0's
-sources are unchanged; `eco/` holds the RTL and bench patches, and
-[runs/release_1_1.rst](runs/release_1_1.rst) the record of the ECO.
+Release 1.1 changes two functions of release 1.0 as a functional ECO on its
+final layout (interface, section Lane enables):
 
-Release 1.1 is commit **3569f2a**. The ECO copies 146 new cells into the
-inputs of 24 registers (the read pointers of both ADC FIFOs and the phase
-detector's stall counter), removes the 51 cells of the old logic, adds 5
-fanout buffers and reroutes the changed nets, with every start cell in
-place and the pad ring, grid, clock trees and scan chains unchanged.
-`make signoff` rebuilds release 1.0 and then the ECO, and runs the sign-off
-command and the project's own checks on both final layouts; `make handoff`
-now builds the views from the ECO's database, under
-`build/cbfb_chip_eco1/handoff/`.
+- W11: an ADC lane that comes back after a disable, a DCO stop or a lane
+  reset gives one relock, at the first turn whose start both lanes write.
+  While hunting, a turn start that has waited 8 core cycles for the other
+  lane's is dropped.
+- W12: a lane that stops on a core turn boundary no longer makes the DAC
+  play a stale kick turn. The tail of the last whole turn counts that turn
+  as over when the next turn's first pair has not come, for its kick
+  buffer, history slot and pilot job, so the last kick turn plays its own
+  samples.
 
-Sign-off of the ECO (`cbfb_chip-eco1`, run 31): SIGNOFF FAIL with 24 groups passed, among them
-frozen (151 cells added, 51 removed, none moved or resized, 329 nets
-rerouted, all within the ECO's goals), equivalence with the patched RTL's
-netlist, crossings, setup +0.102 ns and hold +0.114 ns, DRC and LVS. The one
-failure is the routing check's `top_layer`, whose `tool:` row named release
-1.0 only; the row for the ECO was added after the run, and a routing-only
-run with it gave OPEN. Bench, coverage, mutants and gate-level simulation are
-open on W12. The own checks (reset, scan flush, flat timing, floorplan)
-passed on the ECO's layout.
+Release 1.0's sources are unchanged; `eco/` holds the RTL and bench patches,
+and [runs/release_1_1.rst](runs/release_1_1.rst) the record of the ECO.
+
+Release 1.1 is commit **d3bcf52**. The ECO copies 249 new cells into the
+inputs of 36 registers (the read pointers of both ADC FIFOs, the phase
+detector's stall counter, and the tail's slot, activity, kick buffer and
+pilot request), removes the 81 cells of the old logic, adds 9 fanout
+buffers, resizes new cells only for setup and reroutes the changed nets,
+with every start cell in place and the pad ring, grid, clock trees and scan
+chains unchanged. No register is added. `make signoff` rebuilds release 1.0
+and then the ECO, and runs the sign-off command and the project's own checks
+on both final layouts; `make handoff` builds the views from the ECO's
+database, under `build/cbfb_chip_eco1/handoff/` (run 41: 0 failed).
+
+Sign-off of the ECO (`cbfb_chip-eco1`, run 39): SIGNOFF OPEN with 28 groups
+passed, among them frozen (258 cells added, 81 removed, none moved or
+resized, 594 nets rerouted, all within the goals set from the patch's size
+before routing), bench, gate-level simulation, coverage, mutants,
+equivalence with the patched RTL's netlist, crossings, setup +0.102 ns and
+hold +0.114 ns, DRC and LVS. The own checks (reset, scan flush, flat timing
+with CORE insertion 2.464 ns and skew 0.344 ns, floorplan) passed on the
+ECO's layout. The bench's `lane_stop` and `lane_off,lane_enable` runs fail
+on release 1.0's RTL (run 37).
 
 Open items of the release:
 
-- W12: with `TURN_OFFSET` 0, an ADC lane that stops exactly on a core turn
-  boundary makes the DAC play a stale kick turn. The ECO's new bench found
-  it, release 1.0 has it too, and it is not fixed; its run stays in the
-  bench and is listed in `signoff/pending`, with the coverage and mutant
-  checks that stop at it.
-- The routing check's `tool:` row, as for release 1.0.
-- While one ADC lane is away, the other lane's gap counter can step once a
-  turn (up to 3 words at 100 MHz), since words pile up behind a waiting
-  turn start; the bench's bound on that is tight.
+- The routing check's `tool:` row, as for release 1.0; with the release bars
+  it counts as a failure (run 40).
+- While one ADC lane is away, the other lane's FIFO still drops words: in
+  the stall before the lock loss (at most 51 at 100 MHz) and behind each
+  turn start that waits alone (at most 3). The interface states the bounds
+  and the bench checks them exactly; removing them would need new
+  registers (design review W11).
+- Left by the W12 fix and not covered by a bench case: a next-turn pair that
+  comes 8 or more core cycles late without a lock loss can enable an older
+  tap a turn late in the first 16 turns after a relock, or, in a window of
+  a few cycles, start a second pilot job (design review W12).
+- Found while writing the bench and not fixed: a lane reset flushes the
+  FIFO's unread words, so the interface's stop table can name the wrong
+  stop sample for a reset near a boundary, and an ADC A DCO stop shorter
+  than about a turn relocks at ADC A's next turn start in its own count,
+  which can cut off the last published kick turn (run 37).
 
 ## Release 1.0
 
@@ -154,16 +176,18 @@ result. Build results go under `build/`.
 | `make routed-picture` | the picture of the ECO stage's layout that `runs/routed.png` holds |
 | `make integration-tables RUN=N` | the generated tables of the integration notes, from the final layout and the reports of run N |
 
-`.ci/run` installs the packages that CI uses and runs `make ci`.
+`.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
+clone of an otherwise idle machine it took 10 minutes 26 seconds (run 38),
+bounded by the ECO's lane, its bench build and its mutants.
 
 ## Open items
 
 What is not met is listed in `signoff/pending`, each with its figure and
-cause. One row stands: the routing check counts the nets from each signal
-port to its bond pad as signal wires on TopMetal2, because the kit's pad
-and bond pad cells draw those shapes there, while the router lays no wire
-above TopMetal1. It was tried again with sign-off 1.6d (runs 20 and 24) and
-still fails. The floorplan check stands in for it, holding the router's
+cause. One row stands for each level: the routing check counts the nets
+from each signal port to its bond pad as signal wires on TopMetal2, because
+the kit's pad and bond pad cells draw those shapes there, while the router
+lays no wire above TopMetal1. It was tried again with sign-off 1.6d (runs
+20, 24 and 35) and still fails. The floorplan check stands in for it, holding the router's
 signal layers to Metal1 to TopMetal1.
 
 The kit's extra DRC rules are not run, since the design has over 10,000
