@@ -222,9 +222,11 @@ the late and the early view.
 What is not signed off
 ======================
 
-Release 1.0 (commit b061386) is not signed off: sign-off gave SIGNOFF OPEN
-in run 24, with every group passed but one item, which is listed in
-``signoff/pending`` with its figure and cause.
+Neither release is signed off. Release 1.0 (commit b061386) gave SIGNOFF
+OPEN in run 24, and release 1.1, the ECO that ships (commit d3bcf52), gave
+SIGNOFF OPEN in run 39, each with every group passed but one item, which is
+listed in ``signoff/pending`` with its figure and cause. The table below is
+release 1.1's, and the tables of this document come from its final layout.
 
 .. include:: signoff_status.rst
 
@@ -268,6 +270,12 @@ Generated tables
      - ``scan-chains``
      - ``doc/run_tables.py``
      - ``build/cbfb_chip/scan_chains.txt``
+
+The reads are release 1.0's by default. ``make eco-integration-tables
+RUN=N`` makes the same tables from the ECO's layout and reports instead
+(``build/cbfb_chip_eco1/eco1.odb``, its flat timing report and
+``build/signoff/cbfb_chip-eco1/report.json``), which is how the tables of
+release 1.1 were made from run 39.
 
 ``make integration-tables RUN=N`` runs them all. Each one fails, and leaves
 its table as it was, when its input is missing or cannot be read, or when

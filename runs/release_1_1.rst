@@ -444,6 +444,11 @@ routing row alone, with frozen and every goal passed::
   OPEN  routing      5 of 6 items passed     (top_layer, the tool: row)
   SIGNOFF OPEN cbfb_chip-eco1 (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
 
+The frozen figures against the goals that were set from the patch's size
+at placement (commit 9726b35): 258 cells added (at most 258), 81 removed (at
+most 81), none moved or resized (0 allowed), 594 nets rerouted (at most
+666).
+
 The own checks passed on both final layouts, and each bad case failed as it
 should: reset (RTL, synthesis and final netlists), scan flush of both chains
 (4503 and 4502 flops), flat timing and the floorplan check. Lock is not
