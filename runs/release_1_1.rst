@@ -380,7 +380,7 @@ under any more and which was then removed). The bench's build takes 6.4
 minutes now, against 18.5 before, since the lane tests left ``cbfb_tb.sv``
 for a module of their own.
 
-The bench's author derived the stall bound anew and found the interface's
+A new derivation of the stall bound, made for the bench, found the interface's
 figure one word high: the FIFO frees the slot of the pair popped last, so it
 is floor(76 T_CORE / T_DCO) - 4, 51 words at 100 MHz and 31 at 64 MHz. A
 cycle model over a few thousand clock phases reached 44 to 51 and 26 to 31,
