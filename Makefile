@@ -71,6 +71,9 @@ include flow/back_end.mk
 # Hand-off views
 include flow/handoff.mk
 
+# Release 1.3's metal-only ECO
+include eco/eco.mk
+
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
 

@@ -1,0 +1,69 @@
+# Release 1.3: metal-only ECO on release 1.2's spare cells
+# Included by the Makefile after flow/back_end.mk. Release 1.2's sources stay
+# as they are; the patches apply to a copy under $(ECO_SRC).
+
+ECO := cbfb_chip_eco2
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SYNTH := $(ECO_SRC)/build/cbfb_chip/synth.v
+ECO_CONFIG := signoff/$(ECO).toml
+ECO_SIGNOFF := build/signoff/cbfb_chip-eco2
+ECO_RTL_SOURCES := $(shell find rtl constraints -type f 2>/dev/null) tools/synth.tcl
+ECO_BENCH_SOURCES := $(shell find tb tests/cases model -type f -not -name '*.pyc' 2>/dev/null)
+
+# RTL patches, in order. The late-tap fix is applied only if its cells fit
+# the spares (ECO_LATE_TAP = 1).
+ECO_LATE_TAP ?= 1
+ECO_RTL_PATCHES := eco/pilot_job.patch $(if $(filter 1,$(ECO_LATE_TAP)),eco/late_tap.patch)
+
+.PHONY: eco2-src eco2-synth eco2-bench-on-1.2
+
+# Patched copy
+# The RTL and the bench are copied and patched apart, so that a bench change
+# leaves the synthesis and the layout of the ECO alone.
+$(ECO_SRC)/rtl.patched: $(ECO_RTL_PATCHES) $(ECO_RTL_SOURCES)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/constraints $(ECO_SRC)/tools
+	mkdir -p $(ECO_SRC)/tools
+	cp -r rtl constraints $(ECO_SRC)/
+	cp tools/synth.tcl $(ECO_SRC)/tools/
+	for patch in $(ECO_RTL_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	echo "$(ECO_RTL_PATCHES)" > $@
+
+$(ECO_SRC)/bench.patched: eco/bench.patch $(ECO_BENCH_SOURCES)
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < eco/bench.patch
+	touch $@
+
+$(ECO_SRC)/patched: $(ECO_SRC)/rtl.patched $(ECO_SRC)/bench.patched
+	touch $@
+
+eco2-src: $(ECO_SRC)/patched
+
+# Synthesis of the patched RTL, in the copy, for the equivalence check
+$(ECO_SYNTH): $(ECO_SRC)/rtl.patched
+	cd $(ECO_SRC) && $(SYNTH_RUN) > synth.log 2>&1 || { tail -20 $(ECO_SRC)/synth.log; exit 1; }
+
+eco2-synth: $(ECO_SYNTH)
+
+# The patched bench on release 1.2's RTL must fail. The run record keeps its
+# failing lines.
+ECO_BENCH_ON_BASE := $(ECO_BUILD)/bench_on_1.2
+
+eco2-bench-on-1.2: $(ECO_SRC)/patched
+	rm -rf $(ECO_BENCH_ON_BASE)
+	mkdir -p $(ECO_BENCH_ON_BASE)
+	cp -r $(ECO_SRC)/. $(ECO_BENCH_ON_BASE)/
+	rm -rf $(ECO_BENCH_ON_BASE)/build
+	cp rtl/*.sv rtl/files.f $(ECO_BENCH_ON_BASE)/rtl/
+	sed 's|$(ECO_SRC)/|$(ECO_BENCH_ON_BASE)/|g' eco/design.json > $(ECO_BENCH_ON_BASE)/design.json
+	sed 's|"eco/design.json"|"$(ECO_BENCH_ON_BASE)/design.json"|' $(ECO_CONFIG) > $(ECO_BENCH_ON_BASE)/signoff.toml
+	if signoff run $(ECO_BENCH_ON_BASE)/signoff.toml --only bench --out $(ECO_BENCH_ON_BASE)/signoff \
+	    > $(ECO_BENCH_ON_BASE)/signoff.log 2>&1; then \
+	  echo "the patched bench passed release 1.2's RTL"; exit 1; \
+	fi
+	grep -E "^(FAIL|PASS|OPEN)  bench" $(ECO_BENCH_ON_BASE)/signoff.log
