@@ -46,7 +46,7 @@ eco2-src: $(ECO_SRC)/patched
 
 # Synthesis of the patched RTL, in the copy, for the equivalence check
 $(ECO_SYNTH): $(ECO_SRC)/rtl.patched
-	cd $(ECO_SRC) && $(SYNTH_RUN) > synth.log 2>&1 || { tail -20 $(ECO_SRC)/synth.log; exit 1; }
+	cd $(ECO_SRC) && $(SYNTH_RUN) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
 
 eco2-synth: $(ECO_SYNTH)
 
@@ -67,3 +67,51 @@ eco2-bench-on-1.2: $(ECO_SRC)/patched
 	  echo "the patched bench passed release 1.2's RTL"; exit 1; \
 	fi
 	grep -E "^(FAIL|PASS|OPEN)  bench" $(ECO_BENCH_ON_BASE)/signoff.log
+
+# Sign-off of the ECO and the project's own checks on its layout
+.PHONY: eco2-signoff eco2-checks eco2-ci eco2-handoff eco2-integration-tables eco2-picture
+
+$(ECO_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	@mkdir -p $(ECO_BUILD)
+	cp $< $@
+
+eco2-signoff: $(ECO_SRC)/patched $(ECO_SYNTH) $(ECO_BUILD)/eco2.gds $(ECO_BUILD)/eco2.def $(ECO_BUILD)/scan_chains.txt
+	result=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || result=1; \
+	$(MAKE) eco2-checks || result=1; \
+	exit $$result
+
+ECO_CHECK_VARIABLES := CHECKS_BUILD=$(ECO_BUILD)/checks FINAL_NETLIST=$(ECO_BUILD)/eco2.v \
+  SCAN_NETLIST=$(ECO_BUILD)/eco2.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt LAYOUT=$(ECO_BUILD)/eco2.def
+
+eco2-checks: $(ECO_BUILD)/eco2.def $(ECO_BUILD)/eco2.v $(ECO_BUILD)/scan_chains.txt
+	result=0; \
+	for check in check-reset-final check-scan check-scan-bad; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARIABLES) || result=1; \
+	done; \
+	SPEF_DIR=$(ECO_SIGNOFF)/parasitics $(MAKE) --no-print-directory check-timing check-timing-bad $(ECO_CHECK_VARIABLES) || result=1; \
+	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-final-bad FLOORPLAN_BUILD=$(ECO_BUILD) FLOORPLAN_STAGE=eco2 || result=1; \
+	exit $$result
+
+# Continuous integration of the ECO: lock, design and bench on the patched copy
+eco2-ci: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco2
+
+# Hand-off views from the ECO's database
+eco2-handoff:
+	$(MAKE) handoff HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_STAGE=eco2
+
+# Generated tables of the integration notes, from the ECO's layout and the
+# reports of run RUN
+eco2-integration-tables:
+	$(MAKE) integration-tables RUN="$(RUN)" FINAL_LAYOUT=$(ECO_BUILD)/eco2.odb \
+	  FLAT_TIMING_REPORT=$(ECO_BUILD)/checks/timing/flat_timing.rpt SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json \
+	  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt
+
+# Picture of the ECO's layout
+$(ECO_BUILD)/eco2.png: flow/picture.tcl $(ECO_BUILD)/eco2.def
+	BUILD_DIR=$(abspath $(ECO_BUILD)) STAGE=eco2 MICRONS_PER_PIXEL=5 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	convert $@ -colors 64 $@
+
+eco2-picture: $(ECO_BUILD)/eco2.png
