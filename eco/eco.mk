@@ -68,6 +68,42 @@ eco2-bench-on-1.2: $(ECO_SRC)/patched
 	fi
 	grep -E "^(FAIL|PASS|OPEN)  bench" $(ECO_BENCH_ON_BASE)/signoff.log
 
+# Metal-only ECO
+# The mappings rewire spare cells on release 1.2's final database, and only
+# the nets that they touch are routed again.
+ECO_MAP := eco/pilot_job_map.tcl $(if $(filter 1,$(ECO_LATE_TAP)),eco/late_tap_map.tcl)
+ECO_STAGE_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_TO=eco2 ECO_START=$(abspath $(BUILD)/eco.odb) \
+  ECO_MAP="$(abspath $(ECO_MAP))"
+
+.PHONY: eco2 eco2-mapped eco2-timing eco2-gds
+
+$(ECO_BUILD)/eco2.odb $(ECO_BUILD)/eco2.def $(ECO_BUILD)/eco2.v $(ECO_BUILD)/eco2_nets.txt &: flow/metal_eco.tcl $(BACK_END_COMMON) $(ECO_MAP) $(BUILD)/eco.odb
+	@mkdir -p $(ECO_BUILD)
+	$(ECO_STAGE_ENV) $(PNR_RUN) -log $(ECO_BUILD)/eco2.log flow/metal_eco.tcl
+
+# The mapping alone, unrouted, for the equivalence check before the route
+$(ECO_BUILD)/eco2_mapped.def $(ECO_BUILD)/eco2_mapped.v &: flow/metal_eco.tcl $(BACK_END_COMMON) $(ECO_MAP) $(BUILD)/eco.odb
+	@mkdir -p $(ECO_BUILD)
+	$(ECO_STAGE_ENV) ECO_STOP=mapped $(PNR_RUN) -log $(ECO_BUILD)/eco2_mapped.log flow/metal_eco.tcl
+
+# Timing of each mode at both corners, with the paths through the touched nets
+$(ECO_BUILD)/eco2_%_timing.rpt: flow/metal_eco_timing.tcl $(BACK_END_COMMON) constraints/%.sdc $(ECO_BUILD)/eco2.odb $(ECO_BUILD)/eco2_nets.txt
+	BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_TO=eco2 SDC_FILE=$(abspath constraints/$*.sdc) \
+	  $(PNR_RUN) -log $(ECO_BUILD)/eco2_$*.log flow/metal_eco_timing.tcl
+
+# Eight threads, as for the back-end stages
+$(ECO_BUILD)/eco2.odb $(ECO_BUILD)/eco2.def $(ECO_BUILD)/eco2.v $(ECO_BUILD)/eco2_nets.txt \
+  $(ECO_BUILD)/eco2_mapped.def $(ECO_BUILD)/eco2_mapped.v \
+  $(ECO_BUILD)/eco2_func_timing.rpt $(ECO_BUILD)/eco2_shift_timing.rpt: private THREADS = 8
+
+$(ECO_BUILD)/eco2.gds: flow/gds.py $(ECO_BUILD)/eco2.def
+	$(call gds_from_def,$(ECO_BUILD)/eco2)
+
+eco2: $(ECO_BUILD)/eco2.odb
+eco2-mapped: $(ECO_BUILD)/eco2_mapped.def
+eco2-timing: $(ECO_BUILD)/eco2_func_timing.rpt $(ECO_BUILD)/eco2_shift_timing.rpt
+eco2-gds: $(ECO_BUILD)/eco2.gds
+
 # Sign-off of the ECO and the project's own checks on its layout
 .PHONY: eco2-signoff eco2-checks eco2-ci eco2-handoff eco2-integration-tables eco2-picture
 
