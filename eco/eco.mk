@@ -11,9 +11,12 @@ ECO_SIGNOFF := build/signoff/cbfb_chip-eco2
 ECO_RTL_SOURCES := $(shell find rtl constraints -type f 2>/dev/null) tools/synth.tcl
 ECO_BENCH_SOURCES := $(shell find tb tests/cases model -type f -not -name '*.pyc' 2>/dev/null)
 
-# RTL patches, in order. The late-tap fix is applied only if its cells fit
-# the spares (ECO_LATE_TAP = 1).
-ECO_LATE_TAP ?= 1
+# RTL patches, in order. The late-tap fix stays out of release 1.3: mapped
+# onto clusters 27, 26 and 20 it missed setup by 6.6 ns at the slow corner,
+# since the turn count's increment ripples through three clusters ahead of
+# a comparator with 1.1 ns of slack. ECO_LATE_TAP = 1 applies it and its
+# mapping for a trial.
+ECO_LATE_TAP ?= 0
 ECO_RTL_PATCHES := eco/pilot_job.patch $(if $(filter 1,$(ECO_LATE_TAP)),eco/late_tap.patch)
 
 .PHONY: eco2-src eco2-synth eco2-bench-on-1.2

@@ -171,12 +171,15 @@ foreach net $touched {
 }
 
 # Layers
-# The new wires keep to Metal2 and Metal3, with Via1 down to the cells'
-# Metal1 pins, so that Metal4 and above keep their wires and fill. A touched
-# net that had wire up there loses it, though, and the stage prints every
-# layer that changed. The routing layers of the design stay as they are:
-# lowered, they would send every net with wire above them to the router.
-set_net_routing -layers Metal2-Metal3 $routed
+# The new wires keep to ECO_LAYERS (Metal2 and Metal3 unless given), with
+# Via1 down to the cells' Metal1 pins. The router rebuilds a touched net
+# whole, so a layer that a touched net ran on also changes where its old
+# wire goes, and the stage prints every layer that changed. With Metal4 and
+# Metal5 open to the new wires, net2491 broke the antenna rule on them. The
+# routing layers of the design stay as they are: lowered, they would send
+# every net with wire above them to the router.
+set eco_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "Metal2-Metal3"}]
+set_net_routing -layers $eco_layers $routed
 global_route -end_incremental
 
 # Other nets held

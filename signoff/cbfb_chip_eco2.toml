@@ -1,5 +1,5 @@
-# Release 1.3: one pilot job a turn and the older taps' enables, as a
-# metal-only ECO on release 1.2's spare cells
+# Release 1.3: one pilot job a turn, as a metal-only ECO on release 1.2's
+# spare cells
 include = ["signoff/cbfb_chip.limits.toml", "signoff/cbfb_chip_common.toml"]
 name = "cbfb_chip-eco2"
 design = "eco/design.json"
@@ -18,16 +18,16 @@ gds = "build/cbfb_chip_eco2/eco2.gds"
 # and place, fill cells included, so the base layers stay as they are.
 # layers lists the layers whose wires, vias and fill stay exactly as they
 # are. The router rebuilds a touched net whole: the new wires keep to Metal2
-# and Metal3 with Via1 down to the cells' pins, but 17 of the 31 existing
-# nets that the change touches also run on Metal4 and Metal5 and one on
-# TopMetal1, whose old wire is removed there. So Metal1 to TopMetal1 and
-# their vias change, and only TopVia2 and TopMetal2, which carry the supply
-# grid and the pads, are held.
+# and Metal3 with Via1 down to the cells' pins, but two of the 8 existing
+# nets that the change touches, the early job's request (_018757_) and the
+# inverted turn start (net2491), also run on Metal4 and Metal5, whose old
+# wire is removed there. So Metal1 to Metal5 and Via1 to Via4 change, and
+# TopVia1 to TopMetal2 are held.
 [frozen]
 start = "build/cbfb_chip/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "a metal-only ECO on spare cells; the touched nets are rebuilt whole by the router"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO on spare cells, whose touched nets the router rebuilds whole"
 
 # Core power of the workload at the typical corner, as for release 1.2
 [[goal]]
@@ -52,8 +52,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the two mappings touch: 16 for the pilot job (7 new, 9
-# existing) and 37 for the older taps (15 new, 22 existing)
+# The nets that the mapping touches: 7 new and 8 existing
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 15
