@@ -19,12 +19,17 @@ ECO_BENCH_SOURCES := $(shell find tb tests/cases model -type f -not -name '*.pyc
 ECO_LATE_TAP ?= 0
 ECO_RTL_PATCHES := eco/pilot_job.patch $(if $(filter 1,$(ECO_LATE_TAP)),eco/late_tap.patch)
 
+# The choice of patches is kept in a file that changes only with the choice,
+# so that a new choice rebuilds the copy, its synthesis and the ECO stage.
+ECO_CHOICE := $(ECO_BUILD)/late_tap_$(if $(filter 1,$(ECO_LATE_TAP)),on,off)
+$(shell mkdir -p $(ECO_BUILD); test -f $(ECO_CHOICE) || { rm -f $(ECO_BUILD)/late_tap_o*; touch $(ECO_CHOICE); })
+
 .PHONY: eco2-src eco2-synth eco2-bench-on-1.2
 
 # Patched copy
 # The RTL and the bench are copied and patched apart, so that a bench change
 # leaves the synthesis and the layout of the ECO alone.
-$(ECO_SRC)/rtl.patched: $(ECO_RTL_PATCHES) $(ECO_RTL_SOURCES)
+$(ECO_SRC)/rtl.patched: $(ECO_RTL_PATCHES) $(ECO_RTL_SOURCES) $(ECO_CHOICE)
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/constraints $(ECO_SRC)/tools
 	mkdir -p $(ECO_SRC)/tools
 	cp -r rtl constraints $(ECO_SRC)/
@@ -80,12 +85,12 @@ ECO_STAGE_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_TO=eco2 ECO_START=$(abspat
 
 .PHONY: eco2 eco2-mapped eco2-timing eco2-gds
 
-$(ECO_BUILD)/eco2.odb $(ECO_BUILD)/eco2.def $(ECO_BUILD)/eco2.v $(ECO_BUILD)/eco2_nets.txt &: flow/metal_eco.tcl $(BACK_END_COMMON) $(ECO_MAP) $(BUILD)/eco.odb
+$(ECO_BUILD)/eco2.odb $(ECO_BUILD)/eco2.def $(ECO_BUILD)/eco2.v $(ECO_BUILD)/eco2_nets.txt &: flow/metal_eco.tcl $(BACK_END_COMMON) $(ECO_MAP) $(ECO_CHOICE) $(BUILD)/eco.odb
 	@mkdir -p $(ECO_BUILD)
 	$(ECO_STAGE_ENV) $(PNR_RUN) -log $(ECO_BUILD)/eco2.log flow/metal_eco.tcl
 
 # The mapping alone, unrouted, for the equivalence check before the route
-$(ECO_BUILD)/eco2_mapped.def $(ECO_BUILD)/eco2_mapped.v &: flow/metal_eco.tcl $(BACK_END_COMMON) $(ECO_MAP) $(BUILD)/eco.odb
+$(ECO_BUILD)/eco2_mapped.def $(ECO_BUILD)/eco2_mapped.v &: flow/metal_eco.tcl $(BACK_END_COMMON) $(ECO_MAP) $(ECO_CHOICE) $(BUILD)/eco.odb
 	@mkdir -p $(ECO_BUILD)
 	$(ECO_STAGE_ENV) ECO_STOP=mapped $(PNR_RUN) -log $(ECO_BUILD)/eco2_mapped.log flow/metal_eco.tcl
 
