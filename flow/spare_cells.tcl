@@ -12,6 +12,7 @@ set micron [$block getDbUnitsPerMicron]
 
 # Clusters by number, with the box and the cells of each
 set clusters [dict create]
+set used_cells [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
     continue
@@ -29,6 +30,26 @@ foreach inst [$block getInsts] {
   dict set clusters $number box [list $x0 $y0 $x1 $y1]
   dict update clusters $number cluster {
     dict incr cluster [string map {sg13g2_ {}} [[$inst getMaster] getName]]
+  }
+
+  # A cell is used once a metal change joins one of its pins to a net outside
+  # its cluster, or its clock gate's enable to the cluster's tie-high.
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net_name [$net getName]
+    if {![string match spare_${number}_* $net_name] && ![string match clknet_* $net_name]} {
+      set used 1
+    }
+    if {[[$iterm getMTerm] getName] eq "GATE" && $net_name eq "spare_${number}_one"} {
+      set used 1
+    }
+  }
+  if {$used} {
+    dict lappend used_cells $number [string map [list spare_${number}_ {}] [$inst getName]]
   }
 }
 if {[dict size $clusters] == 0} {
@@ -60,6 +81,7 @@ puts $channel "   * - Cluster"
 puts $channel "     - Lower left x (um)"
 puts $channel "     - Lower left y (um)"
 puts $channel "     - Cells"
+puts $channel "     - Used"
 foreach number [lsort -integer [dict keys $clusters]] {
   set cluster [dict get $clusters $number]
   lassign [dict get $cluster box] x0 y0
@@ -67,8 +89,13 @@ foreach number [lsort -integer [dict keys $clusters]] {
   puts $channel "     - [microns $x0]"
   puts $channel "     - [microns $y0]"
   puts $channel "     - [cell_list $cluster]"
+  if {[dict exists $used_cells $number]} {
+    puts $channel "     - [join [lsort [dict get $used_cells $number]] {, }]"
+  } else {
+    puts $channel "     - none"
+  }
 }
 close $channel
 file rename -force $table_file.new $table_file
 
-puts "spare cells: [dict size $clusters] clusters in $table_file"
+puts "spare cells: [dict size $clusters] clusters, [dict size $used_cells] with cells in use, in $table_file"
