@@ -77,6 +77,7 @@
       "build/cbfb_chip_eco2/src/tb/gap_model.sv",
       "build/cbfb_chip_eco2/src/tb/scan_monitor.sv",
       "build/cbfb_chip_eco2/src/tb/lane_tests.sv",
+      "build/cbfb_chip_eco2/src/tb/late_pair_tests.sv",
       "build/cbfb_chip_eco2/src/tb/cbfb_tb.sv"
     ],
     "inc": [],
@@ -96,8 +97,8 @@
       "+test=dco_slip +seed=10 +cases=build/cbfb_chip_eco2/src/tests/cases",
       "+test=lane_off,lane_enable +seed=11 +cases=build/cbfb_chip_eco2/src/tests/cases",
       "+test=packets,settings +seed=7 +cases=build/cbfb_chip_eco2/src/tests/cases",
-      "+test=lane_stop +seed=12 +cases=build/cbfb_chip_eco2/src/tests/cases",
-      "+test=lane_stop +dco_ns=15.625 +seed=13 +cases=build/cbfb_chip_eco2/src/tests/cases"
+      "+test=lane_stop,late_pilot +seed=12 +cases=build/cbfb_chip_eco2/src/tests/cases",
+      "+test=lane_stop,late_pilot +dco_ns=15.625 +seed=13 +cases=build/cbfb_chip_eco2/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
