@@ -280,7 +280,32 @@ so that they are not lost. The status column says which have a fix.
        window of a few cycles; no bench case makes a late pair. Bench runs
        ``lane_stop`` (24 stops each at 100 and 64 MHz) and
        ``lane_off,lane_enable`` cover the fix, and fail on release 1.0's RTL
-       (run 37).
+       (run 37). The late pair is W13.
+   * - W13
+     - A next-turn pair that comes 1 to 3 core cycles after bunch 15's
+       deviation, with both DCOs held back about 6 to 8 core cycles and no
+       lock loss, started a second pilot job, so the pilot phase stepped
+       twice (release 1.2). A late pair in the first 16 turns after a relock
+       enables an older tap one turn late.
+     - Pilot job fixed in release 1.3 by a metal-only ECO (a flag in spare
+       cluster 25). The tap stays as it is: the tap left out multiplies the
+       relock turn's history slot, which is all zero, so no kick changes,
+       and its mapping missed setup by 6.63 ns (run 58). Bench runs
+       ``lane_stop,late_pilot`` (100 and 64 MHz) fail on release 1.2's RTL
+       (run 56) and pass on release 1.3 (run 61).
+   * - W14
+     - At 100 MHz, after ADC B alone was held back 5 core cycles, the core
+       lost lock and had not relocked 20 turns later, while ADC A dropped 3
+       words a turn (a bench probe; the cause is not traced).
+     - Open. Found by a probe of the release 1.3 bench; no run of the bench
+       holds one lane alone.
+   * - W15
+     - At 64 MHz, after the same hold, the core sent counter-reload requests
+       to both lanes in turn, about 40 a microsecond for about 20 us, until
+       it relocked, all with a slip of 0. The count of cycles with one FIFO
+       empty is shared by both lanes and does not restart when the empty
+       side changes.
+     - Open. Found by the same probe.
 
 Release 1.2 plan
 ================
@@ -449,14 +474,68 @@ and Spare cells sections.
    * - P21
      - No run shows that each bank loads in the same cycle as in release 1.1.
      - minor
-     - A sequential equivalence of release 1.2's netlist against release
-       1.1's RTL, gates read as cells, gave no answer for the four clocks
-       (run 44). Not done; the locked bench stands in.
-     - the locked bench on the RTL, the synthesized and the final netlist
-       (run 51)
+     - The project's equivalence tool gave no answer for the four clocks
+       (run 44). Sign-off's own equivalence, which proves clock gates as
+       enables, proved release 1.2's final netlist equal to release 1.1's
+       resynthesized RTL: 9,005 of 9,005 registers, their clocks and resets
+       (run 55, with scan_en at 0).
+     - ``make r11-equiv`` (run 55); the locked bench on the RTL, the
+       synthesized and the final netlist (run 51)
    * - P22
      - The plan gave no CORE insertion budget for the gate level.
      - note
      - Release 1.1 had 2.464 ns of the 3.5 ns; the gate level adds about
        0.35 to 0.65 ns at the slow corner.
      - the flat timing check's CORE insertion (run 51)
+
+Release 1.3 plan
+================
+
+The metal-only ECO of release 1.3, which fixes W13 on release 1.2's spare
+cells, was reviewed once before its first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - A used spare flop whose cluster gate hangs on a gated clock net misses
+       its clear, and the flag stays set until a reset.
+     - serious
+     - The RTL's flag ``pilot_taken`` sits on the ungated core clock. The
+       mapping uses cluster 25, whose gate is fed from the CORE leaf
+       ``clknet_leaf_103__000462_``, traced through buffers alone to the
+       ``core_clk`` pad in the database, as every cluster's gate is.
+     - ``lane_stop,late_pilot`` on the final ECO netlist (gatesim) and
+       sign-off's equiv (run 61)
+   * - M2
+     - At 100 MHz, one lane held back 8 core cycles overflows the other
+       lane's FIFO, so no late pair comes without a lock loss.
+     - serious
+     - Both DCOs are held back together, at both rates: one lane alone
+       dropped a word and lost lock from about 5 core cycles at 64 MHz too.
+       The specification states the headroom.
+     - ``lane_stop,late_pilot`` fails on release 1.2's RTL with no lock
+       loss counted (run 56)
+   * - M3
+     - Equivalence may not pair the patch's new register with the spare flop
+       that carries it.
+     - serious
+     - Sign-off's equivalence ran on the mapped netlist before the first
+       route and paired them: 9,006 of 9,006 registers proved, with the
+       flop's output net named after the register and also without (run 57).
+     - the equiv group (runs 57 and 61)
+   * - M4
+     - One patch for both fixes breaks equivalence when only one fits the
+       spares.
+     - minor
+     - Two patches and two mappings, each with its own bench case. The tap
+       fix missed setup by 6.63 ns on clusters 27, 26 and 20 (run 58), so
+       it and its case (``late_tap``) stay out of the ECO (W13).
+     - the listed row W13; the tap trial (run 58)
+

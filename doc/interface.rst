@@ -470,6 +470,24 @@ kicks, so kick turns that the core publishes meanwhile are never counted as
 underruns, and the lane plays normally from the kick turn at whose apply edge
 it is enabled again.
 
+Late turn starts
+----------------
+
+Both DCOs can pause together for a few periods without a lock loss, so that
+the first pair of a turn reaches the core late. The pilot phase then still
+steps once in every core turn, so the pilot point and its correlation stay
+in step, and ``RELOCKS`` does not count the pause. The kicks are those of
+the specification however late the pair comes, as long as lock holds (the
+release 1.3 bench pauses both DCOs for 5 to 41 core cycles at both rates). One
+DCO pausing alone for more than about 2 samples makes the other lane drop a
+word and lose lock.
+
+Release 1.2 differs for a pair that comes after bunch 15's deviation and
+before the tail of the turn starts, 1 to 3 core cycles after the deviation
+(both DCOs held back about 6 to 8 core cycles): the pilot phase then stepped
+twice in that turn, and the LMS update of that mode was wrong until its
+dwell came round again.
+
 Readback
 --------
 

@@ -233,6 +233,14 @@ between the two lanes' turn starts. Those words are discarded while hunting. Rel
 relocked one turn later, after a first pairing that met the gap of the
 filled FIFO.
 
+The FIFOs leave little headroom for one lane falling behind the other.
+While both run, the pointer synchronizers and the four DCO edges that a pop
+takes to reach the lane keep most of the eight words in use. In the release
+1.3 bench, one DCO held back 2.2 samples alone at 100 MHz (1.4 at 64 MHz)
+lost no word, but 3.6 samples (2.3 at 64 MHz) made the other lane drop one
+and lose lock. A pair that comes 8 core cycles late without a lock loss
+therefore needs both DCOs held back together, at either rate.
+
 The pairing of A and B samples can differ by one sample between starts,
 because the two DCOs have unrelated phase. The notch removes the resulting
 constant phase.
@@ -566,6 +574,27 @@ If the lanes stop at the end of a turn, that turn's tail runs with the copy
 taken at its own start. It is still the tail of kick turn T+1, with its own
 kick buffer, history slot and pilot job, although the first pair of turn
 T+1, which sets them otherwise, never comes.
+
+The first pair of turn T+1 can also come late without a lock loss, when both
+DCOs are held back together for a few samples. The turn is then closed when
+bunch 15's deviation arrives, and the core counts it as over: the pilot job
+of the kick turn starts with that deviation, and a flag on the ungated core
+clock, set by that early start and cleared by the next turn start or a
+relock, keeps the late turn start from starting a second job. The pilot
+phase therefore steps once a core turn however late the pair comes.
+
+The older taps' enables still follow the turn count since the relock, so
+in the first 16 turns after a relock a pair that comes after the older taps
+of its turn have started enables tap k one turn late. The tap left out is
+the one that reaches back to the relock turn, whose history slot holds only
+zeros, since every deviation of the relock turn is zero. No kick changes,
+and the fix (tap k enabled once the count plus the closed turn reaches k)
+is not in release 1.3: its spare-cell mapping missed setup by 6.6 ns at the
+slow corner.
+
+Release 1.2 differs in the pilot job: a late pair that came between the
+early job's start and the tail's start started a second job, which stepped
+the pilot phase twice.
 
 Kick buffer and DAC lane
 ========================
