@@ -169,6 +169,11 @@ Our scan flush simulation (``make check-scan``) shifts a pattern through
 both chains of the final netlist with ``rst_n`` high and the other clocks
 stopped.
 
+Release 1.3 adds one register outside the chains, the pilot job's flag in
+spare cluster 25, since spare flops have no scan input. It and its six gates
+cannot be set or observed through scan, so a test program covers them only
+with functional patterns.
+
 Supplies and power
 ==================
 
@@ -210,7 +215,10 @@ their places are the same in every later stage. The table comes from the
 final layout of the release run that it names. Every spare flop is on CORE,
 is never scanned, and is held in reset until a metal change ties its reset
 and its gate's enable high; a change that needs an enabled register can
-wire its enable to the cluster's gate.
+wire its enable to the cluster's gate. The last column names the cells that
+a metal change has used. Release 1.3 uses seven cells of cluster 25 and its
+clock gate for the pilot job's flag: the flag's flop takes the core reset,
+its gate's enable is tied high, and it is not in a scan chain.
 
 .. include:: spare_cells.rst
 
@@ -291,6 +299,9 @@ Generated tables
      - ``flow/spare_cells.tcl``, in the place-and-route shell
      - ``build/cbfb_chip/eco.odb``
 
-``make integration-tables RUN=N`` runs them all. Each one fails, and leaves
+``make integration-tables RUN=N`` runs them all on release 1.2's layout, and
+``make eco2-integration-tables RUN=N`` on release 1.3's, whose inputs are
+``build/cbfb_chip_eco2/eco2.odb``, its flat timing report under
+``build/cbfb_chip_eco2/checks`` and ``build/signoff/cbfb_chip-eco2/report.json``. Each one fails, and leaves
 its table as it was, when its input is missing or cannot be read, or when
 RUN is not given.
