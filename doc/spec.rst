@@ -1160,7 +1160,15 @@ stage, and they stay out of the scan chains. Scan stitching and the
 floorplan check leave out every instance named ``spare_*``, and the check
 counts every other flop, scan twin or not, as one that belongs in a chain.
 The spare-cell table in the integration notes lists each cluster's place
-and cells.
+and cells, and the cells that a metal change has used.
+
+Release 1.3 uses cluster 25 for the pilot job's flag. Its flop takes the
+flag, with its reset on the core reset and its gate's enable moved from the
+hold flop to the cluster's tie-high, and its or, nand, nor and and gates and
+both inverters form the flag's next state and block the turn start's pilot
+request. The cluster was chosen for the slack of the paths that its new
+wires join, and because its gate, like every cluster's, hangs on a CORE leaf
+that no bank gate drives.
 
 Supply pads
 -----------
