@@ -292,7 +292,7 @@ so that they are not lost. The status column says which have a fix.
        relock turn's history slot, which is all zero, so no kick changes,
        and its mapping missed setup by 6.63 ns (run 58). Bench runs
        ``lane_stop,late_pilot`` (100 and 64 MHz) fail on release 1.2's RTL
-       (run 56) and pass on release 1.3 (run 61).
+       (run 56) and pass on release 1.3 (run 62).
    * - W14
      - At 100 MHz, after ADC B alone was held back 5 core cycles, the core
        lost lock and had not relocked 20 turns later, while ADC A dropped 3
@@ -512,7 +512,7 @@ cells, was reviewed once before its first script.
        ``clknet_leaf_103__000462_``, traced through buffers alone to the
        ``core_clk`` pad in the database, as every cluster's gate is.
      - ``lane_stop,late_pilot`` on the final ECO netlist (gatesim) and
-       sign-off's equiv (run 61)
+       sign-off's equiv (run 62)
    * - M2
      - At 100 MHz, one lane held back 8 core cycles overflows the other
        lane's FIFO, so no late pair comes without a lock loss.
@@ -529,7 +529,7 @@ cells, was reviewed once before its first script.
      - Sign-off's equivalence ran on the mapped netlist before the first
        route and paired them: 9,006 of 9,006 registers proved, with the
        flop's output net named after the register and also without (run 57).
-     - the equiv group (runs 57 and 61)
+     - the equiv group (runs 57 and 62)
    * - M4
      - One patch for both fixes breaks equivalence when only one fits the
        spares.

@@ -245,11 +245,12 @@ the late and the early view.
 What is not signed off
 ======================
 
-No release is signed off. Release 1.2 (commit a08f655) gave SIGNOFF OPEN in
-run 51, with every group passed but one item, which is listed in
-``tb/pending`` with its figure and cause, as releases 1.0 and 1.1 did in
-runs 24 and 39. The table below is release 1.2's, and the tables of this
-document come from its final layout.
+No release is signed off. Release 1.3 (commit 30aac1d), release 1.2's
+layout with a metal-only ECO, gave SIGNOFF OPEN in run 62, with every group
+passed but one item, which is listed in ``tb/pending`` with its figure and
+cause, as releases 1.0, 1.1 and 1.2 did in runs 24, 39 and 51. The table
+below is release 1.3's, and the tables of this document come from its final
+layout.
 
 .. include:: signoff_status.rst
 
@@ -257,7 +258,8 @@ The routing item is a fault of the sign-off command. It counts the port
 pins that the pad placement draws on TopMetal2 over the bond pads as signal
 wires there, but the router itself lays no wire above TopMetal1. Our
 floorplan check stands in for it, holding the router's signal layers to
-Metal1 to TopMetal1.
+Metal1 to TopMetal1, and the ECO's frozen check shows TopVia1 to TopMetal2
+unchanged by the metal change.
 
 Four mutants survive over all modules, with the bar met (26 of 30 caught):
 the scan-out gate, the first flop of the ADC B FIFO's read-pointer

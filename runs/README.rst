@@ -561,3 +561,113 @@ the run was made from.
      - n/a
      - every view read back
      - release_1_2.rst
+   * - 55
+     - 4f4741b
+     - sign-off equiv of release 1.2's final layout against release 1.1's resynthesized RTL (make r11-equiv); PASS, 9,005 of 9,005 registers proved; rtl check also passed, 551 points on random runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - 56
+     - 21d86e9
+     - the patched bench on release 1.2's RTL (make eco2-bench-on-1.2); FAIL as it must, 16 of 18, late_pilot at 100 and 64 MHz, no lock loss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - 57
+     - ede35b6, 1b506a7
+     - sign-off equiv of the mapped netlist before the route, both mappings and then the pilot mapping alone; PASS, 9,006 registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - 58
+     - c11138c, 2be6d34
+     - ECO stage with the late-tap mapping: 3 routing faults at first; clean after a new mapping but setup -6.630 ns (func, slow); the tap fix stays out
+     - -6.630
+     - -158.82
+     - +0.135 (fast)
+     - 0
+     - 3, then 0
+     - 53 nets
+     - release_1_3.rst
+   * - 59
+     - 1b506a7
+     - pilot-only ECO stage, frozen check and the layout and timing groups; 15 nets rerouted, no cell changed, frozen 11 of 11, routing open on its tool row
+     - +0.385
+     - 0.00
+     - +0.037 (fast, shift)
+     - 0
+     - 0
+     - 15 nets, 954.9 um added
+     - release_1_3.rst
+   * - 60
+     - 21d86e9
+     - lock, design and bench of the ECO's patched copy; 18 of 18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - 61
+     - 57eeef7
+     - whole make signoff SIGNOFF_FLAGS=--record from a clean checkout; release 1.2 OPEN as run 51, ECO FAIL on the routing tool row alone (no row for its configuration yet), 28 passed
+     - +0.385
+     - 0.00
+     - +0.037 (fast, shift)
+     - 0
+     - 0
+     - release 1.2's cells, 15 nets rerouted
+     - release_1_3.rst
+   * - 62
+     - 30aac1d (release 1.3)
+     - whole make signoff SIGNOFF_FLAGS=--record from a clean checkout; release 1.2 OPEN as run 51; ECO SIGNOFF OPEN (routing tool row), 28 passed, frozen and every goal passed, core power 36.88 mW
+     - +0.385
+     - 0.00
+     - +0.037 (fast, shift)
+     - 0
+     - 0
+     - release 1.2's cells, 15 nets rerouted
+     - release_1_3.rst
+   * - 63
+     - 30aac1d
+     - sign-off of the ECO with the release bars (--release) on run 62's build; FAIL on routing top_layer alone, 29 passed, record 19 of 19
+     - +0.385
+     - 0.00
+     - +0.037 (fast, shift)
+     - 0
+     - 0
+     - record within its bars
+     - release_1_3.rst
+   * - 64
+     - 19c172c
+     - CI alone on a clean clone, three lanes with the ECO's bench; 7 of 7 steps passed in 10 minutes 7 seconds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - 65
+     - 30aac1d
+     - hand-off views from the ECO's database (make eco2-handoff); 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view read back
+     - release_1_3.rst
