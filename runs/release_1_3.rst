@@ -55,7 +55,9 @@ the bench has 12, so ``late_pilot`` runs after ``lane_stop`` in the 100 and
   ERROR kick turn 28 differs from the model after the first pair of core turn 28 came 5.25 core cycles late: ...
 
 The first pair fails at 100 MHz and the second at 64 MHz; the other ten runs
-pass, and no lock loss is counted. Probes inside the RTL, outside the bench,
+pass, and no lock loss is counted. The reference model works turn by turn
+and already steps the pilot once a turn, so it gives the 1.3 behaviour
+unchanged. Probes inside the RTL, outside the bench,
 put the window where the pair is taken 1 to 3 core cycles after bunch 15's
 deviation.
 
@@ -139,7 +141,10 @@ special wiring::
   eco2: cells added 0, removed 0, moved 0, resized 0
 
 Metal4, Metal5, Via3 and Via4 change only where the old wire of
-``_018757_`` and ``net2491`` is removed. Sign-off's ``frozen`` check passed
+``_018757_`` and ``net2491`` is removed. The configuration's goals were
+committed before the first route of each mapping: at most 53 nets for both
+mappings (commit c11138c), then the pilot mapping's 15 once the tap was left
+out (commit 2be6d34), with no cell added, removed, moved or resized. Sign-off's ``frozen`` check passed
 11 of 11 items (ports, pins, pin order, outline, placement, base layers,
 clock tree, and no change on TopVia1 to TopMetal2), with 0 cells added,
 removed, moved and resized and 15 nets rerouted. A partial sign-off of the
