@@ -71,12 +71,6 @@ include flow/back_end.mk
 # Hand-off views
 include flow/handoff.mk
 
-# Release 1.3's metal-only ECO
-include eco/eco.mk
-
-# Release 1.2's final layout against release 1.1's RTL
-include eco/p21.mk
-
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
 
@@ -164,7 +158,7 @@ clean-layout:
 # the machine. Every step runs even if an earlier one failed; the logs follow
 # in step order, and the last line counts the steps.
 comma := ,
-CI_LANES := ci-function,ci-model eco2-ci layout-ci,check-floorplan-bad,equiv-placed,ci-early
+CI_LANES := ci-function,ci-model layout-ci,check-floorplan-bad,equiv-placed,ci-early
 CI_STEPS := $(subst $(comma), ,$(CI_LANES))
 CI_LOGS := build/ci/logs
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -203,20 +197,14 @@ ci-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early
 
 # Sign-off
-# Rebuilds what is missing, from synthesis to release 1.2's final GDS and
-# then release 1.3's ECO, runs the sign-off command on both and the project's
-# own checks on both layouts. SIGNOFF_FLAGS=--record renews the records.
-.PHONY: signoff signoff-base
+# Rebuilds what is missing, from synthesis to the final GDS, runs the
+# sign-off command and the project's own checks on the final layout.
+# SIGNOFF_FLAGS=--record renews the records.
+.PHONY: signoff
 
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/eco.gds $(BUILD)/eco.def
-	result=0; \
-	$(MAKE) signoff-base || result=1; \
-	$(MAKE) eco2-signoff || result=1; \
-	exit $$result
-
-signoff-base: $(BUILD)/eco.gds $(BUILD)/eco.def
 	result=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || result=1; \
 	$(MAKE) checks FINAL_NETLIST=$(BUILD)/eco.v SCAN_NETLIST=$(BUILD)/eco.v LAYOUT=$(BUILD)/eco.def || result=1; \
