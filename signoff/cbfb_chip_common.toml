@@ -1,5 +1,4 @@
-# Kit views, modes, macros, corners and the design's own entries, for release
-# 1.0 and its ECO alike
+# Kit views, modes, macros, corners and the design's own entries
 
 # the kit's cells with its pads and bond pads
 [platform]
@@ -71,8 +70,8 @@ reason = "in test mode the reset synchronizers are bypassed and the tester drive
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.*.write_gray", "u_core.*.read_gray", "u_core.u_kick_control.p_gray", "u_core.u_kick_control.kick_valid", "u_core.u_dac_lane.flag", "u_core.*.req", "u_core.*.ack", "u_core.*.count_gray", "u_core.u_phase_detector.*_reload_req"]
-reason = "Gray FIFO pointers and the Gray published-bucket count, the kick-valid flag and its acknowledgement, and the request and acknowledge toggles of the handshakes, each ADC lane's Gray sample count into the other lane, and the counter reload toggles, each into a two-flop synchronizer"
+from = ["u_core.*.write_gray", "u_core.*.read_gray", "u_core.u_kick_control.p_gray", "u_core.u_kick_control.kick_valid", "u_core.u_dac_lane.flag", "u_core.*.req", "u_core.*.ack", "u_core.*.count_gray"]
+reason = "Gray FIFO pointers and the Gray published-bucket count, the kick-valid flag and its acknowledgement, the request and acknowledge toggles of the handshakes, and each ADC lane's Gray sample count into the other lane, which that lane's counter reload reads, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
