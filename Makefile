@@ -47,7 +47,7 @@ $(BUILD)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb
 $(BUILD)/pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb
 	$(PNR_RUN) -log $(BUILD)/pdn.log flow/pdn.tcl
 
-$(BUILD)/spares.odb: flow/spares.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb
+$(BUILD)/spares.odb: flow/spares.tcl flow/spare_places.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb
 	$(PNR_RUN) -log $(BUILD)/spares.log flow/spares.tcl
 
 $(BUILD)/place.odb: flow/place.tcl $(FLOW_COMMON) $(BUILD)/spares.odb

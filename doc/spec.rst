@@ -104,9 +104,6 @@ constraints by ``set_max_delay -ignore_clock_latency`` with
    * - ADC sample counts for the counter reload
      - each DCO, the other DCO
      - 8-bit Gray count through two-flop synchronizers
-   * - Counter reload requests
-     - CORE, DCO
-     - toggle through a two-flop synchronizer
    * - Resets and single control bits
      - any
      - two-flop synchronizer wrapper
@@ -234,12 +231,18 @@ relocked one turn later, after a first pairing that met the gap of the
 filled FIFO.
 
 The FIFOs leave little headroom for one lane falling behind the other.
-While both run, the pointer synchronizers and the four DCO edges that a pop
-takes to reach the lane keep most of the eight words in use. In the release
-1.3 bench, one DCO held back 2.2 samples alone at 100 MHz (1.4 at 64 MHz)
-lost no word, but 3.6 samples (2.3 at 64 MHz) made the other lane drop one
-and lose lock. A pair that comes 8 core cycles late without a lock loss
-therefore needs both DCOs held back together, at either rate.
+While both run, a word reaches the core through the write pointer's
+synchronizer 2 to 3 core cycles after it is written (about 2 samples at
+100 MHz and 1.4 at 64 MHz), waits up to a sample for its partner, and its pop
+takes four DCO edges to reach the lane. From the lane's side about 6 to 7 of
+the 8 words are therefore in use, and the headroom is 1 to 2 samples at
+either rate. In the release 1.3 bench, one DCO held back 2.2 samples alone at
+100 MHz (1.4 at 64 MHz) lost no word, but 3.6 samples (2.3 at 64 MHz) made
+the other lane drop one and lose lock. A pair that comes 8 core cycles late
+without a lock loss therefore needs both DCOs held back together, at either
+rate. A pause of one lane alone of two samples or more is repaired by that
+lane's counter reload and a relock (Counter reload), whether or not the other
+lane drops words first.
 
 The pairing of A and B samples can differ by one sample between starts,
 because the two DCOs have unrelated phase. The notch removes the resulting
@@ -263,75 +266,111 @@ A stopped DCO stops its lane's counters while the other lane's run on. A stop
 of whole turns leaves the turn starts of the two lanes together, but any other
 stop leaves them further apart than the 8-word FIFOs can hold, and the core
 could not relock. The lane that stopped therefore moves its counters by the
-samples it lost, which it measures against the other lane.
+samples it lost, which it measures against the other lane. It needs nothing
+from the core, so a stop inside a disable, a lane reset or a core datapath
+reset is repaired in the same way, and the core sends no request.
 
 Each ADC lane registers its sample counter in Gray code (``count_gray``). The
 other lane takes it through a two-flop synchronizer, converts it back to
 binary and forms the distance, the other lane's count minus its own modulo
-256, in every DCO cycle. While both DCOs run, the distance stays constant.
+256, in every DCO cycle. Fifteen cycles after ``rst_n`` the lane keeps that
+distance as its reference. Only ``rst_n`` resets the reload logic.
 
-The core asks for a reload of a lane whose FIFO stays empty for 8 core
-cycles while the other FIFO holds a word, whether the core is locked or
-hunting. While both lanes run, one FIFO alone is empty for about five core
-cycles at most, because of the phase between the two DCOs and the pointer
-synchronizers. A stop long enough to overflow the other FIFO (9 samples, 12
-core cycles at 100 MHz) is therefore seen while the lane is still stopped,
-and its request waits in the lane's synchronizer. Nothing is requested when
-both FIFOs are empty. The request is a toggle, sent through a two-flop
-synchronizer into the domain of the lane. A second request to the same lane
-waits until its FIFO has held a word, because two toggles while its DCO is
-stopped would cancel.
+The distance holds still while both DCOs run, up to one sample. The Gray
+count reaches the other lane within its 7.0 ns bound, which is shorter than
+the 10 to 15.6 ns DCO period, so the synchronizer samples either the latest
+count or the one before it. Which one depends on the phase of the two DCOs,
+on the wire delay and on the period, so on a ramp from 100 to 64 MHz the
+distance can step by one with no sample lost (a lane whose edges come 8 ns
+after the other's, with 4 ns on the bus, is read two periods late at 100 MHz
+and one period late below 83 MHz). The distance therefore has a dead band of
+one sample around the reference, and a lane never moves for a change of one.
+A pause of one sample is left as it is, and the pairs then stay within the
+one sample that the pairing after ``rst_n`` allows anyway.
 
-The request reaches a stopped lane once its DCO runs again, in the same cycle
-as the first fresh count of the other lane. The lane keeps the distance of
-that cycle, which still dates from before the stop. Three cycles later it
-takes the slip, the new distance minus the kept one, as a signed number from
--128 to 127, and at the sixth rising edge after the restart it adds the slip
-to its count. The turn counter takes the carry, so ADC A's turn field and the
-DAC lane follow the moved count. The slip is the number of samples lost modulo
-256.
+When a lane's DCO pauses, its registers stand still, and at the restart the
+other lane's count has moved on by the samples lost. The distance then steps
+by that number in one cycle. If, once it holds still in the next cycle, it
+lies outside the band, the lane adds the slip, the distance minus the
+reference as a signed number from -128 to 127, to its sample counter, and the
+turn counter takes the carry. The first fresh count reaches the distance at
+the third DCO edge after the restart, and the counters move at the fifth, so
+the samples of the first four edges keep the old numbering. That is 40 ns at
+100 MHz and 62.5 ns at 64 MHz (5.5 and 8.6 core cycles).
+
+A lane whose DCO keeps running sees the distance fall by one every cycle
+while the other is stopped, and later return in one step when the other lane
+moves. It never acts on a fall, so a running lane is never moved. A slip that
+comes one sample at a time, from two pauses of one sample, say, is taken once
+the distance has stood two or more samples ahead of the reference for 8
+cycles without falling. Only the lane that is behind sees it ahead, so the
+other lane never follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Lane asked to reload
+   * - Lane
      - Slip
      - Effect on its counters
-   * - DCO stopped for 100 periods
+   * - DCO paused for 100 periods
      - 100
      - 100 samples ahead, in step with the other lane again
-   * - DCO stopped for 200 periods
+   * - DCO paused for 200 periods
      - -56
      - 56 samples back, in step with the other lane again
-   * - DCO stopped for whole turns (1024 periods)
+   * - DCO paused for whole turns (1024 periods)
      - 0
      - none, the turn counter stays behind by the turns lost
+   * - DCO paused for one period
+     - inside the band
+     - none, one sample behind
+   * - DCO running, the other lane's DCO paused
+     - none
+     - none
    * - DCO running, lane disabled or in a lane reset
-     - 0, or 1 either way where the two DCOs sample each other's counts at
-       their edges
-     - none, or one sample
+     - none
+     - none
 
-In the relock that follows, each pair holds samples that the two ADCs took
-within one sample of the instants that they shared before the stop. The first
-word written after a reload with a nonzero slip has its gap bit set, so that a
-core still tracking the old numbering loses lock at once.
+When both DCOs pause with overlap, the lane that runs again first measures
+against a count that may still be stopped, and the lane that runs again last
+measures against a running one. Its move leaves the two lanes in step, within
+one sample, whatever the first one did. In the relock that follows, each pair
+holds samples that the two ADCs took within one sample of each other. The
+first word written after a reload has its gap bit set, so that a core still
+tracking the old numbering loses lock at once, and ``ADCA_RELOADS`` or
+``ADCB_RELOADS`` counts the reload.
 
-A core datapath reset clears the request toggles and can send a reload to a
-lane whose DCO runs, which then acts as in the last row of the table. The Gray
-count of a lane jumps when it reloads, so the other lane can form a wrong
-distance for a cycle. That lane is not reloading then, because the core asks
-one lane at a time.
+After the later of the two DCOs runs again, the core is locked within 3
+turns at either rate. The lane moves its counters within 5 DCO edges, and the
+core loses lock at its gap word if it had not already. The hunting core locks
+at the next pair of turn starts, which the two lanes now write within one
+sample of each other, at most a turn later, and relocks at the pair with
+sample index ``TURN_OFFSET``, less than a turn after that.
 
-The core sees a stop only through the FIFOs, and two cases are not repaired:
+The Gray count of a lane jumps when it reloads, so the other lane can read a
+wrong count for one cycle. A wrong count shows as a step followed by another
+step, and a lane acts only on a distance that holds still after its step.
 
-- A stop shorter than the 8-cycle time-out (up to about 5 samples at 100 MHz
-  and 3 at 64 MHz) keeps lock. The numbering still pairs, but the words of
-  the running lane wait in its FIFO, so the pair is taken that many samples
-  apart and the latency grows by as many samples.
-- A stop that begins and ends within a core datapath reset, during which both
-  sides of the FIFOs are held in reset.
+Two limits remain:
 
-In both cases the lanes stay as they are until ``rst_n``.
+- The words of the first four edges after a restart carry the old numbering.
+  A locked core can pair them before the gap word arrives, so the last turn
+  it closes can hold up to four pairs taken the lost samples apart. With
+  ``TURN_OFFSET`` 0, a pause of a whole number of turns plus 2 to 6 samples
+  that ends just after the lane's old numbering passes a turn start can give
+  a lock pair from such a word and a relock that the gap word ends, and
+  ``RELOCKS`` then counts two.
+- The dead band holds for a distance read within one sample. Where the other
+  lane's count lands within the synchronizer's window, the count read after
+  a pause of two samples can be one, and the lane then waits the 8 cycles of
+  the slow rule.
+
+Release 1.3 asked for a reload from the core, when one FIFO stayed empty for
+8 core cycles while the other held a word. A stop shorter than that time-out
+was never repaired, a core datapath reset could clear a waiting request, and
+a stop inside a disable or a lane reset was never seen. The count of cycles
+with one FIFO empty was shared by both lanes, so a lane held back a few
+samples at 64 MHz drew a storm of requests with a slip of 0.
 
 Processing
 ==========
