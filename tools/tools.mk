@@ -9,6 +9,7 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # Place and route, and timing sessions on its databases (OpenROAD commands)
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 STA_RUN = $(PNR_RUN)
+export ROUTE_CHECKS := $(abspath tools/route_checks.tcl)
 
 # Simulation
 SIM_RUN = poppy sim --threads $(THREADS)
