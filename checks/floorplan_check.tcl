@@ -568,11 +568,22 @@ if {[catch {open $build_dir/scan_chains.txt} channel]} {
 }
 
 # Every scan enable pin hangs on the scan_en pad through the AND gate whose
-# other input is the scan_mode pad, and through buffers at most. Repair on
+# other input is the scan_mode pad, and through buffers at most. Repair may
+# buffer scan_mode ahead of the gate too. Repair on
 # the routed layout may put inverters in pairs, so an enable reached through
 # an odd number of them is a fault.
 set scan_en_pin [pad_iterm scan_en p2c]
-set scan_mode_net [[pad_iterm scan_mode p2c] getNet]
+
+# The scan_mode pad's net and the nets that repair buffers from it
+set scan_mode_nets [list [[pad_iterm scan_mode p2c] getNet]]
+for {set index 0} {$index < [llength $scan_mode_nets]} {incr index} {
+  foreach iterm [[lindex $scan_mode_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
+      lappend scan_mode_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
 set reached 0
 set ungated 0
 set inverted_enables 0
@@ -600,7 +611,7 @@ while {[llength $nets] > 0} {
     } elseif {$gated && [string match sg13g2_inv_* $master]} {
       lappend nets [list [[$inst findITerm Y] getNet] $gated [expr {!$inverted}]]
     } elseif {!$gated && !$inverted && $pin eq "A" && [string match sg13g2_and2_* $master]
-              && [[$inst findITerm B] getNet] eq $scan_mode_net} {
+              && [[$inst findITerm B] getNet] in $scan_mode_nets} {
       lappend nets [list [[$inst findITerm X] getNet] 1 0]
     }
   }

@@ -3,7 +3,8 @@
 set block [ord::get_db_block]
 
 # One flop takes its scan enable through a single inverter, and the chain
-# that passes the first hold buffer after a flop stops there.
+# that passes the first hold buffer after a flop stops there. Buffers on
+# dont_touch nets, such as the scan taps of the output lanes, are passed over.
 set done 0
 foreach inst [$block getInsts] {
   if {!$done && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -21,7 +22,8 @@ foreach inst [$block getInsts] {
 
 set done 0
 foreach inst [$block getInsts] {
-  if {!$done && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+  if {!$done && [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+      && ![[[$inst findITerm A] getNet] isDoNotTouch]} {
     set output [[$inst findITerm X] getNet]
     foreach iterm [$output getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
