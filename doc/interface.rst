@@ -399,9 +399,37 @@ for a lane that writes no word from sample s of its turn N on:
      - N
 
 A disabled lane stops at s = 0, so kick turn N is the last one played if
-``TURN_OFFSET`` is 0, and kick turn N-1 otherwise. A DCO stop or a lane
-reset can stop a lane at any sample. The gap counter of a disabled lane
-stays still.
+``TURN_OFFSET`` is 0, and kick turn N-1 otherwise. The gap counter of a
+disabled lane stays still.
+
+A lane reset at sample s holds both sides of the lane's FIFO in reset, and
+the words that the core has not popped by then are lost, up to three at
+64 MHz. It therefore stops the lane at a sample s' from s-3 to s, as the
+core clock's phase falls, and a reset at sample k to k+2 plays kick turn N
+or N-1 as the table gives for s'.
+
+A DCO that pauses for p periods (the Counter reload section) takes no sample
+in them, and its lane writes the words of samples s to s+3 p samples late,
+still in the old numbering, before its counters move and its next word
+carries the gap bit. For the table, the lane stops at s+4, with one
+difference. When a pause starts from sample k-3 to k, core turn N-1 ends
+with up to four pairs taken p samples apart and closes p samples late. Kick
+turn N-1 is then the last one played as computed. Kick turn N is published
+late and its last bucket rests on those pairs: at 100 MHz its first buckets
+go out as zeros and count as underruns, and at 64 MHz, where the DAC's
+start position leaves more time, it can be played.
+
+DAC_CLK stops with ADCA_DCO, so the kick samples whose slots fall inside a
+pause of ADC A are lost. From the restart the DAC sends 8 samples from its
+old position, until ADC A's reload has moved its position, and then
+continues from the moved position, which is in step with the beam again.
+
+When both DCOs are paused at the same time, neither lane can measure the
+samples of the overlap, so both lose them, as in a pause of both DCOs
+together (Late turn starts). The lanes are in step again, within a sample,
+but their numbering, and with it the DAC's position, stays behind the beam
+by the overlap modulo a turn, and ``TURN_OFFSET`` must be written again to
+put the bunches back.
 
 An ADC lane enabled again writes from sample 0 of its turn M on, and the
 core relocks at turn M. While the lane was off, the hunting core kept the
@@ -479,14 +507,52 @@ steps once in every core turn, so the pilot point and its correlation stay
 in step, and ``RELOCKS`` does not count the pause. The kicks are those of
 the specification however late the pair comes, as long as lock holds (the
 release 1.3 bench pauses both DCOs for 5 to 41 core cycles at both rates). One
-DCO pausing alone for more than about 2 samples makes the other lane drop a
-word and lose lock.
+DCO pausing alone for 2 samples or more loses lock, since its lane moves its
+counters and the other lane may drop words, and the core relocks as the
+Counter reload section gives.
 
 Release 1.2 differs for a pair that comes after bunch 15's deviation and
 before the tail of the turn starts, 1 to 3 core cycles after the deviation
 (both DCOs held back about 6 to 8 core cycles): the pilot phase then stepped
 twice in that turn, and the LMS update of that mode was wrong until its
 dwell came round again.
+
+Counter reload
+--------------
+
+Each ADC lane keeps its sample numbering in step with the other lane's by
+itself. When one DCO pauses, the samples of the pause are lost and that
+lane's counters stand still, while the other lane counts on. When the DCO
+runs again, its lane measures the samples it lost against the other lane's
+count and moves its own counters by them at its fifth DCO edge, so the
+numbering is in step again, within one sample. Nothing has to be written,
+and the same holds for a pause inside a lane reset, inside a disable or
+across a core datapath reset. The lane whose DCO kept running is never
+moved. A pause of one sample is left as it is, since the pairing after
+``rst_n`` can already differ by one sample.
+
+After the later of the two DCOs runs again, the core is locked within 3 turns
+at either rate. ``RELOCKS`` counts one relock, and ``ADCA_RELOADS`` or
+``ADCB_RELOADS`` counts one reload of the lane that paused for a pause that
+lost 2 to 254 samples in its turn count (none for a whole number of turns,
+and none for a pause of one sample). The kicks from the relock on are those
+of the specification, and the kick latency is back to its steady value.
+When both DCOs pause with overlap, each lane that lost samples against the
+other counts a reload, and the lanes are in step once both run.
+
+The samples that a lane takes in the four DCO edges after its restart still
+carry the old numbering. A core that is still locked can pair them, so the
+last turn it closes before its lock loss can hold up to four pairs taken the
+lost samples apart. A locked ramp of both DCOs from 100 to 64 MHz moves no
+counter and counts no relock.
+
+In release 1.3 the core asked for a reload when one FIFO stayed empty for 8
+core cycles while the other held a word. A pause shorter than that left the
+pairs that many samples apart, a longer one that ended within a turn could
+leave the core unlocked until ``rst_n``, a core datapath reset could clear a
+waiting request, and a pause inside a disable or a lane reset was never
+repaired. At 64 MHz one lane held back a few samples drew tens of requests a
+microsecond.
 
 Readback
 --------
@@ -578,6 +644,16 @@ Readback
      - [15:0]
      - ADCB_DCO
      - ADC B words dropped at a full FIFO or while the FIFO is held in reset
+   * - 0x0154
+     - ``ADCA_RELOADS``
+     - [15:0]
+     - ADCA_DCO
+     - ADC A counter reloads, each after its DCO paused (Counter reload)
+   * - 0x0158
+     - ``ADCB_RELOADS``
+     - [15:0]
+     - ADCB_DCO
+     - ADC B counter reloads, each after its DCO paused (Counter reload)
    * - 0x1000 + 8m
      - ``LMS_H`` m = 0..15
      - [31:16] im, [15:0] re

@@ -334,7 +334,8 @@ other lane never follows.
 When both DCOs pause with overlap, the lane that runs again first measures
 against a count that may still be stopped, and the lane that runs again last
 measures against a running one. Its move leaves the two lanes in step, within
-one sample, whatever the first one did. In the relock that follows, each pair
+one sample, whatever the first one did. The samples of the overlap are lost
+to both lanes, as in a pause of both DCOs together. In the relock that follows, each pair
 holds samples that the two ADCs took within one sample of each other. The
 first word written after a reload has its gap bit set, so that a core still
 tracking the old numbering loses lock at once, and ``ADCA_RELOADS`` or
@@ -350,6 +351,9 @@ sample index ``TURN_OFFSET``, less than a turn after that.
 The Gray count of a lane jumps when it reloads, so the other lane can read a
 wrong count for one cycle. A wrong count shows as a step followed by another
 step, and a lane acts only on a distance that holds still after its step.
+A lane's own reload steps its distance two cycles later, and that step is
+passed over, since with the other DCO still stopped the distance falls out
+of the band right after it, which would start another reload.
 
 Two limits remain:
 
@@ -627,9 +631,9 @@ in the first 16 turns after a relock a pair that comes after the older taps
 of its turn have started enables tap k one turn late. The tap left out is
 the one that reaches back to the relock turn, whose history slot holds only
 zeros, since every deviation of the relock turn is zero. No kick changes,
-and the fix (tap k enabled once the count plus the closed turn reaches k)
-is not in release 1.3: its spare-cell mapping missed setup by 6.6 ns at the
-slow corner.
+so the tap is left as it is (tap k enabled once the count plus the closed
+turn reaches k would be the fix). Release 1.3 tried that fix on the spares,
+where it missed setup by 6.6 ns at the slow corner.
 
 Release 1.2 differs in the pilot job: a late pair that came between the
 early job's start and the tail's start started a second job, which stepped
@@ -1117,6 +1121,12 @@ the netlist that are still there, and placement and repair take out about
 built on a 2480 um die (run 24), and the gates' removed recirculation
 multiplexers more than pay for the gates and the spares.
 
+Release 1.4 holds release 1.2's 2465 um side, so that the pad ring, the
+keep-out, the SRAM places, the spare grid and the power grid stay as they
+are. Its netlist takes 1.036 mm2 of standard cells with the 42 spare
+clusters, for which the 53% side would be 2470.8 um, so the script computes
+a start of 53.6%, within the check's band.
+
 The pad ring needs less. The south edge, the busiest, holds 22 pads and two
 1 um fillers in 1762 um, which gives a side of 2402 um, and the east edge
 holds its 17 pads in 1360 um below the 400 um beside the keep-out. The pads
@@ -1194,6 +1204,12 @@ clusters, so the start includes them. On release 1.2's netlist the pitch is
 330 um, with 165 um over the phase detector and the tail, and 34 of the 42
 clusters lie on the finer grid.
 
+From release 1.4 on, the stage holds release 1.2's 42 places instead of
+searching, so that the grid does not move while the logic changes a little
+(``flow/spare_places.tcl``, written by ``flow/spare_places.py`` from release
+1.2's spare-stage layout). On release 1.4's netlist the search would have
+taken a 350 um pitch and 43 clusters.
+
 Spare flops are plain flops, since the scan swap runs before the spare
 stage, and they stay out of the scan chains. Scan stitching and the
 floorplan check leave out every instance named ``spare_*``, and the check
@@ -1201,13 +1217,9 @@ counts every other flop, scan twin or not, as one that belongs in a chain.
 The spare-cell table in the integration notes lists each cluster's place
 and cells, and the cells that a metal change has used.
 
-Release 1.3 uses cluster 25 for the pilot job's flag. Its flop takes the
-flag, with its reset on the core reset and its gate's enable moved from the
-hold flop to the cluster's tie-high, and its or, nand, nor and and gates and
-both inverters form the flag's next state and block the turn start's pilot
-request. The cluster was chosen for the slack of the paths that its new
-wires join, and because its gate, like every cluster's, hangs on a CORE leaf
-that no bank gate drives.
+Release 1.3 used cluster 25 for the pilot job's flag, by a metal change on
+release 1.2's layout. Release 1.4 has that flag in its RTL, so every cluster
+is free again.
 
 Supply pads
 -----------
