@@ -169,10 +169,9 @@ Our scan flush simulation (``make check-scan``) shifts a pattern through
 both chains of the final netlist with ``rst_n`` high and the other clocks
 stopped.
 
-Release 1.3 adds one register outside the chains, the pilot job's flag in
-spare cluster 25, since spare flops have no scan input. It and its six gates
-cannot be set or observed through scan, so a test program covers them only
-with functional patterns.
+Every register of release 1.4 is in a chain, the pilot job's flag and the
+lanes' reload registers included. Release 1.3 had that flag in a spare flop
+outside the chains.
 
 Supplies and power
 ==================
@@ -216,9 +215,9 @@ final layout of the release run that it names. Every spare flop is on CORE,
 is never scanned, and is held in reset until a metal change ties its reset
 and its gate's enable high; a change that needs an enabled register can
 wire its enable to the cluster's gate. The last column names the cells that
-a metal change has used. Release 1.3 uses seven cells of cluster 25 and its
-clock gate for the pilot job's flag: the flag's flop takes the core reset,
-its gate's enable is tied high, and it is not in a scan chain.
+a metal change has used. In release 1.4 none is used: the clusters stand
+at release 1.2's places, and release 1.3's use of cluster 25 is now in the
+RTL.
 
 .. include:: spare_cells.rst
 
@@ -245,12 +244,12 @@ the late and the early view.
 What is not signed off
 ======================
 
-No release is signed off. Release 1.3 (commit 30aac1d), release 1.2's
-layout with a metal-only ECO, gave SIGNOFF OPEN in run 62, with every group
-passed but one item, which is listed in ``tb/pending`` with its figure and
-cause, as releases 1.0, 1.1 and 1.2 did in runs 24, 39 and 51. The table
-below is release 1.3's, and the tables of this document come from its final
-layout.
+No release is signed off. Release 1.4 (commit c18ca7c), a respin of every
+layer on release 1.2's floorplan, gave SIGNOFF OPEN in run 74, with
+every group passed but one item, which is listed in ``tb/pending`` with its
+figure and cause, as releases 1.0 to 1.3 did in runs 24, 39, 51 and 62. The
+table below is release 1.4's, and the tables of this document come from its
+final layout.
 
 .. include:: signoff_status.rst
 
@@ -258,8 +257,7 @@ The routing item is a fault of the sign-off command. It counts the port
 pins that the pad placement draws on TopMetal2 over the bond pads as signal
 wires there, but the router itself lays no wire above TopMetal1. Our
 floorplan check stands in for it, holding the router's signal layers to
-Metal1 to TopMetal1, and the ECO's frozen check shows TopVia1 to TopMetal2
-unchanged by the metal change.
+Metal1 to TopMetal1.
 
 Four mutants survive over all modules, with the bar met (26 of 30 caught):
 the scan-out gate, the first flop of the ADC B FIFO's read-pointer
@@ -267,8 +265,10 @@ synchronizer, the status lane's local-response select and a lane scheduler
 rank that needs five clients at once. No port shows what they change; no
 test covers them.
 
-The kit's extra DRC rules are not run, since the design has over 10,000
-cells.
+Sign-off runs without the kit's extra DRC rules, since the design has over
+10,000 cells. They ran once on release 1.4's GDS, in a run of their own
+(``make drc-extra``, run 78), with the result that the release record
+gives.
 
 Generated tables
 ================
@@ -301,9 +301,7 @@ Generated tables
      - ``flow/spare_cells.tcl``, in the place-and-route shell
      - ``build/cbfb_chip/eco.odb``
 
-``make integration-tables RUN=N`` runs them all on release 1.2's layout, and
-``make eco2-integration-tables RUN=N`` on release 1.3's, whose inputs are
-``build/cbfb_chip_eco2/eco2.odb``, its flat timing report under
-``build/cbfb_chip_eco2/checks`` and ``build/signoff/cbfb_chip-eco2/report.json``. Each one fails, and leaves
+``make integration-tables RUN=N`` runs them all on the final layout. Each one
+fails, and leaves
 its table as it was, when its input is missing or cannot be read, or when
 RUN is not given.

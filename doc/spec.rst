@@ -1123,9 +1123,11 @@ multiplexers more than pay for the gates and the spares.
 
 Release 1.4 holds release 1.2's 2465 um side, so that the pad ring, the
 keep-out, the SRAM places, the spare grid and the power grid stay as they
-are. Its netlist takes 1.036 mm2 of standard cells with the 42 spare
-clusters, for which the 53% side would be 2470.8 um, so the script computes
-a start of 53.6%, within the check's band.
+are. Its netlist takes 1.022 mm2 of standard cells and the 42 spare
+clusters 0.010 mm2, for which the 53% side would be 2463.3 um, so the script
+computes a start of 53.1%. Its first netlist (commit 2c2bb70) took 1.036
+mm2, which would have given 2470.8 um and a start of 53.6%, still within the
+check's band.
 
 The pad ring needs less. The south edge, the busiest, holds 22 pads and two
 1 um fillers in 1762 um, which gives a side of 2402 um, and the east edge
@@ -1207,8 +1209,8 @@ clusters lie on the finer grid.
 From release 1.4 on, the stage holds release 1.2's 42 places instead of
 searching, so that the grid does not move while the logic changes a little
 (``flow/spare_places.tcl``, written by ``flow/spare_places.py`` from release
-1.2's spare-stage layout). On release 1.4's netlist the search would have
-taken a 350 um pitch and 43 clusters.
+1.2's spare-stage layout). On release 1.4's first netlist the search would
+have taken a 350 um pitch and 43 clusters.
 
 Spare flops are plain flops, since the scan swap runs before the spare
 stage, and they stay out of the scan chains. Scan stitching and the
