@@ -267,7 +267,9 @@ so that they are not lost. The status column says which have a fix.
        removing them would need new registers. The story is in the release
        1.1 run records. Bench runs ``lane_off,lane_enable``, ``lane_stop``
        (100 and 64 MHz), ``dco_stop,underrun`` and ``dco_slip`` cover it,
-       and fail on release 1.0's RTL (run 37).
+       and fail on release 1.0's RTL (run 37). Release 1.4 keeps the hunting
+       rules, so the drops stay as that table bounds them; the reload, not
+       the hunt, changed (run 74).
    * - W12
      - With ``TURN_OFFSET`` 0, a lane that stops exactly on a core turn
        boundary made the DAC play kick turn N-2's samples for the last kick
@@ -292,20 +294,52 @@ so that they are not lost. The status column says which have a fix.
        relock turn's history slot, which is all zero, so no kick changes,
        and its mapping missed setup by 6.63 ns (run 58). Bench runs
        ``lane_stop,late_pilot`` (100 and 64 MHz) fail on release 1.2's RTL
-       (run 56) and pass on release 1.3 (run 62).
+       (run 56) and pass on release 1.3 (run 62). Release 1.4 has the flag in
+       its RTL and leaves the tap as it is, for the same reason (L5).
    * - W14
      - At 100 MHz, after ADC B alone was held back 5 core cycles, the core
        lost lock and had not relocked 20 turns later, while ADC A dropped 3
-       words a turn (a bench probe; the cause is not traced).
-     - Open. Found by a probe of the release 1.3 bench; no run of the bench
-       holds one lane alone.
+       words a turn.
+     - Fixed in release 1.4. The cause (run 67): the count of cycles with
+       one FIFO empty only rose while exactly one was empty, and B's FIFO
+       drained in about 3 cycles, so it peaked at 5 of the 7 a request
+       needed. A's words then waited for B's, and A's FIFO dropped two words
+       behind each turn start's wait, which lost lock in ALIGN every turn.
+       Pauses of 3 to 6 periods were never repaired. Each lane now finds
+       its own slip when its DCO runs again. ``lane_events`` fails on
+       release 1.3's RTL (event 6, run 68) and passes on release 1.4 (run
+       74).
    * - W15
      - At 64 MHz, after the same hold, the core sent counter-reload requests
-       to both lanes in turn, about 40 a microsecond for about 20 us, until
-       it relocked, all with a slip of 0. The count of cycles with one FIFO
-       empty is shared by both lanes and does not restart when the empty
-       side changes.
-     - Open. Found by the same probe.
+       to both lanes in turn, about 40 a microsecond, all with a slip of 0.
+     - Fixed in release 1.4, which sends no request. The cause (run 67):
+       with the two FIFOs' words a core cycle apart, one FIFO was empty in
+       every cycle while the empty side changed, so the shared count held at
+       its limit and each cycle toggled the lane whose waiting flag was
+       clear; the flag cleared at the next word, so toggles also cancelled
+       (1,213 sent to B, 517 applied). The 5-cycle hold itself kept lock in
+       16 of 16 seeds; the storm came with 7- and 9-cycle holds and 3- and
+       4-period pauses. ``lane_events`` at 64 MHz fails on release 1.3's
+       RTL with RELOCKS counting two and 83 and 132 requests (event 6, run
+       68).
+   * - W16
+     - A core datapath reset that comes while the kick writer is in bucket 0
+       of a kick turn lets the DAC play the rest of that bucket from the
+       older turn left in the same kick buffer: in ``lane_random`` with seed
+       10 at 64 MHz, event 20 (ADC B paused 512 periods, the core reset 8
+       samples in), kick turn 30 sent kick turn 28's sample 15. A bucket is
+       published when its first sample is written.
+     - Open. Found by a run with a seed that no sign-off entry uses (run
+       73); not traced further and not fixed.
+   * - W17
+     - The bench's random run plans the kick turn still playing as zero when
+       a pause moves ADC A's count back across a turn start (``lane_random``
+       seed 22, event 16: ADC A paused 128 periods with ``TURN_OFFSET`` 0,
+       slip -128), and then fails on that turn's samples.
+     - Open, in the bench: planning that turn as sample-or-zero broke two
+       ``lane_events`` events (run 73). Where ``lane_random`` cannot see the
+       DAC's move after an ADC A pause (1 to 4 pauses a seed), it prints so
+       and checks the move only through the kicks after the relock.
 
 Release 1.2 plan
 ================
@@ -539,3 +573,98 @@ cells, was reviewed once before its first script.
        it and its case (``late_tap``) stay out of the ECO (W13).
      - the listed row W13; the tap trial (run 58)
 
+Release 1.4 plan
+================
+
+The lane recovery respin of release 1.4 was reviewed once before its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - A one-sample pause reads the same as the lanes' own one-sample error
+       on a ramp, so a rule that acts on a change of one reloads a running
+       lane mid-ramp.
+     - serious
+     - A dead band of one sample, derived in the specification (Counter
+       reload) from the 7.0 ns bound and the period range. A running lane is
+       never moved, and a one-sample pause is left. The RTL and zero-delay
+       netlist runs cannot show the count bus's wire delay, so the
+       derivation stands for it.
+     - ``ramp`` reads both reload counters at 0 and ``RELOCKS`` unchanged;
+       ``lane_events`` starts at 2 samples (run 74)
+   * - L2
+     - A stop inside a disable, or a reload request cleared by a core
+       datapath reset, is never repaired.
+     - serious
+     - The lane finds its own slip from the other lane's count, with
+       nothing from the core; only ``rst_n`` resets that logic. Both faults
+       of release 1.3 were traced (run 67).
+     - ``lane_events`` pauses inside a disable, with a lane reset and with a
+       core datapath reset, and ``lane_random`` (runs 68 and 74)
+   * - L3
+     - Overlapping stops of both lanes leave them apart, and a seeded run
+       that looks only for a stuck core passes.
+     - serious
+     - Each lane keeps the reference from before its pause, and the lane
+       that runs again last measures against a running count. The first
+       RTL's own reload read as a second pause while the other DCO was
+       stopped, and both lanes reloaded about 200 times (run 70); its step
+       is now passed over, and the slip is read in the step's cycle.
+     - ``lane_events`` events 23 and 34 (300 and 400 periods, 5 samples
+       apart, either lane first) and ``lane_random``, which check the
+       pairs' step, ``RELOCKS``, the reload counters and the kicks after
+       every event (runs 70, 71 and 74)
+   * - L4
+     - The stop table can't hold for an ADC A DCO stop, nor exactly for a
+       lane reset just after a boundary.
+     - serious
+     - The interface's Lane enables section gains the rows that the
+       physics sets: the kick samples inside an ADC A pause are lost and
+       the DAC sends 8 samples from its old position before A's reload moves
+       it; a lane reset stops the lane at a sample from s-3 to s; a pause
+       from k-3 to k closes the turn late on pairs taken apart, so kick turn
+       N is late and not exact. No zeros can be sent from the restart
+       itself, since the lane learns of its pause only through the other
+       lane's count, two synchronizer stages later.
+     - ``lane_events`` checks a row for each case (run 74)
+   * - L5
+     - The late-tap fix changes no output, so no test could show it.
+     - minor
+     - The tap is left as it is (W13): it multiplies the relock turn's all
+       zero history slot.
+     - release 1.3's run 56
+   * - L6
+     - The bench's DCO hold kept the stimulus on the edge count, so it lost
+       no sample.
+     - minor
+     - The new runs pause a DCO for whole periods while the stimulus
+       follows true time, so the samples of the pause are lost.
+     - ``lane_events``, ``lane_random`` (run 74)
+   * - L7
+     - The floorplan script would derive a larger die from a grown netlist.
+     - minor
+     - The 2465 um side and the 42 spare places are held; the start is
+       53.1% (53.6% on the first netlist), inside the band. Pads, macros,
+       rows, tracks, the power grid and all 672 spare cells match release
+       1.2 (run 69).
+     - the floorplan check (run 74)
+   * - L8
+     - A new crossing bus under another name escapes the locked Gray bounds.
+     - minor
+     - No new crossing: the reload reads only ``count_gray`` through
+       ``u_count_sync``, and the request toggles are gone from the RTL and
+       from the crossing check's configuration.
+     - sign-off's crossings and exceptions (run 74)
+   * - L9
+     - The bench already has sign-off's 12 entries.
+     - minor
+     - ``lane_events`` follows ``lane_stop,late_pilot`` at both rates and
+       ``lane_random`` follows ``dco_slip``.
+     - sign-off's bench (run 74)
