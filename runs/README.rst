@@ -671,3 +671,133 @@ the run was made from.
      - n/a
      - every view read back
      - release_1_3.rst
+   * - 66
+     - b0c2c07
+     - sign-off bench on release 1.3's function in the mainline; 18 of 18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_4.rst
+   * - 67
+     - b0c2c07
+     - probe runs tracing W14, W15 and the two faults of the old reload rule (L2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL probes only
+     - release_1_4.rst
+   * - 68
+     - b0c2c07 with the new bench
+     - lane_events, lane_random and the ramp checks on release 1.3's function; bench 14 of 18, every new event fails, W14 and W15 among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_4.rst
+   * - 69
+     - f069032
+     - first layout on release 1.2's floorplan, whole sign-off: 28 passed, routing tool row open, record not renewed
+     - +0.143
+     - 0.00
+     - +0.092 (shift, fast)
+     - 0
+     - 0
+     - 57,547 synthesis cells
+     - release_1_4.rst
+   * - 70
+     - 2c2bb70
+     - new bench on the first 1.4 RTL; 16 of 18, overlapping pauses reload about 200 times
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_4.rst
+   * - 71
+     - 496a4b0
+     - direct lane_events runs after the overlap fixes; events 23 and 34 pass at both rates
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_4.rst
+   * - 72
+     - f069032
+     - the kit's extra DRC rules on run 69's GDS, a trial; 161 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - DRC only
+     - release_1_4.rst
+   * - 73
+     - 496a4b0 with the second bench
+     - bench, coverage and mutants; 18 of 18, mutants 2 of 2; lane_random fails with two seeds no entry uses (W16, W17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_4.rst
+   * - 74
+     - c18ca7c (release 1.4)
+     - whole make signoff SIGNOFF_FLAGS="--record -j 8" from a clean checkout; OPEN on the routing tool row, 27 passed, own checks passed
+     - +0.190
+     - 0.00
+     - +0.091 (shift, fast)
+     - 0
+     - 0
+     - 55,395 synthesis cells, 9,027 registers
+     - release_1_4.rst
+   * - 75
+     - c18ca7c
+     - sign-off with the release bars (--release)
+     - +0.190
+     - 0.00
+     - +0.091 (shift, fast)
+     - 0
+     - 0
+     - FAIL on the routing tool row alone, 28 passed, record 19 of 19
+     - release_1_4.rst
+   * - 76
+     - c18ca7c
+     - hand-off views from the final database (make handoff); 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view read back
+     - release_1_4.rst
+   * - 77
+     - c18ca7c
+     - CI on a clean clone with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 6 steps passed in 13 minutes 18 seconds, beside other runs
+     - release_1_4.rst
+   * - 78
+     - c18ca7c
+     - the kit's extra DRC rules on the GDS of 496a4b0's layout, whose geometry equals run 74's; Pad.d1R, Pad.kR, GFil.j, M2.c1 and metal1_pin_Offgrid broken
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,381 markers
+     - DRC only
+     - release_1_4.rst

@@ -11,93 +11,96 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout of release 1.3](runs/routed_1_3.png)
+![Routed layout of release 1.4](runs/routed_1_4.png)
 
-The picture is the final layout of release 1.3 (run 62 of
-[runs/](runs/README.rst), `make eco2-picture`): a 2465 um square die with
+The picture is the final layout of release 1.4 (run 74 of
+[runs/](runs/README.rst), `make routed-picture`): a 2465 um square die with
 its pad ring, the six SRAMs in the core, the process monitor keep-out in the
-north-east corner and 42 spare clusters over the core, one of which release
-1.3's metal change uses.
+north-east corner and 42 spare clusters over the core, all unused.
 
 ## Status
 
-No release is signed off. Release 1.3 (commit 30aac1d) is a metal-only ECO
-on release 1.2's layout. From a clean checkout, `make signoff` rebuilt
-release 1.2 and gave run 51's verdict again, then built the ECO and gave
-SIGNOFF OPEN for it (run 62): 28 groups passed, the frozen check and every
-goal among them, and the only open item is the routing check's `top_layer`,
-listed in `tb/pending` with a reason that starts with `tool:`, since it is a
-fault of the sign-off command and not of the design (see Open items). The
-project's own checks (reset, scan flush, flat timing, floorplan) passed on
-both final layouts, with their bad cases failing. The run with the release
-bars (run 63) failed on that item alone, and `make eco2-handoff` built and
-read back every view from the ECO's database (run 65: 0 failed).
+No release is signed off. Release 1.4 (commit c18ca7c) is a respin of every
+layer on release 1.2's floorplan. From a clean checkout, `make signoff`
+gave SIGNOFF OPEN (run 74): 27 groups passed, every goal among them, and
+the only open item is the routing check's `top_layer`, listed in
+`tb/pending` with a reason that starts with `tool:`, since it is a fault of
+the sign-off command and not of the design (see Open items). The project's
+own checks (reset, scan flush, flat timing, floorplan) passed on the final
+layout, with their bad cases failing. The run with the release bars (run 75) failed on that row alone. `make handoff` built and
+read back every view from the final database (run 76: 0 failed).
 
-Releases 1.0, 1.1 and 1.2 gave SIGNOFF OPEN on the same item (runs 24, 39
-and 51).
+Releases 1.0 to 1.3 gave SIGNOFF OPEN on the same item (runs 24, 39, 51 and
+62).
 
 ## Targets and results
 
-Every figure is from run 62 (commit 30aac1d), release 1.3's layout, at the
-slow corner unless the row says otherwise.
+Every figure is from run 74 (commit c18ca7c), at the slow corner unless the
+row says otherwise.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
 | Update cycles per turn at 100 MHz sampling | at most 352 | 237 | sign-off bench |
 | Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 63 to 64; 63.93 during the bench's ramp | sign-off bench |
-| One pilot job a core turn for a late next-turn pair | no second job | none in 54 late pairs at 100 MHz and 54 at 64 MHz, both DCOs held 5 to 41 core cycles; release 1.2 fails | sign-off bench, runs `lane_stop,late_pilot` |
-| Setup, every mode and corner | no negative slack | +0.385 ns (func, slow), TNS 0 | sign-off |
-| Hold, every mode and corner | no negative slack | +0.037 ns (shift, fast), as in release 1.2; +0.113 ns in func (fast) | sign-off |
-| Port skew of the source clocks' port registers | within 0.6 ns | 0.414 ns worst in func (ADC A, slow, where sign-off allows 0.5 ns), 0.152 ns on CTL_CLK; 0.627 ns over CORE in shift, where sign-off allows 1.2 ns | sign-off |
-| ADC lane spread per transition | within 0.6 ns | 0.003 ns (ADC A), 0.024 ns (ADC B), slow corner | own flat timing check |
-| Output skew at the pads | within 0.8 ns | DAC clock 0.458 ns after its data, status data at most 0.438 ns after its clock | own flat timing check |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.242 ns and 0.436 ns (slow, late view), to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
-| Static IR drop per rail | within 3% | 0.51% | sign-off |
-| Core power of the workload | goal at most 48.0 mW | 36.88 mW (typical corner; 36.86 mW in release 1.2) | sign-off goal |
-| Power of the workload | reported | 66.12 mW (typical corner), of which 29.24 mW in the pads | sign-off |
-| Metal-only change | goals: no cell added, removed, moved or resized; at most 15 nets rerouted | 0, 0, 0, 0; 15 nets; base layers, placement, clock tree, pins and TopVia1 to TopMetal2 unchanged | sign-off frozen and goals |
-| Line and branch coverage | at least 90% | 99.5% of lines, 98.9% of branches | sign-off |
-| Mutants caught | 26 of 30 | 26 of 30, 17 of 20 in control | sign-off |
-| Cells | planned 31,000, ceiling 62,000 | release 1.2's 55,964 cells and 9,005 registers, with 7 spare gates and a spare flop put to use; sign-off counts 52,192 logic cells in the patched RTL's synthesis | sign-off |
-| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.2% at the start by the floorplan script, 52.2% by the floorplan check; 59.7% after routing | own floorplan check |
-| Die area | at most 6,250,000 um2 | 6,076,225 um2 (2465 um square) | sign-off goal |
-| DRC, LVS | clean | clean (the kit's extra rules not run, since the design has over 10,000 cells) | sign-off |
+| Relock after a one-lane event | locked within 3 turns of the later DCO, one relock, at most one reload a lane, kicks exact from the relock on | 0.03 to 1.09 turns in 84 events at 100 and 64 MHz and 24 random ones; one relock and at most one reload each | sign-off bench, runs `lane_events`, `lane_random` |
+| No reload on a locked ramp from 100 to 64 MHz | no reload, no relock | both reload counters 0, `RELOCKS` unchanged | sign-off bench, run `ramp` |
+| Setup, every mode and corner | no negative slack | +0.190 ns (func, slow), TNS 0 | sign-off |
+| Hold, every mode and corner | no negative slack | +0.091 ns (shift, fast; +0.037 ns in release 1.2); +0.112 ns in func (fast) | sign-off |
+| Port skew of the source clocks' port registers | within 0.6 ns | 0.497 ns worst | sign-off |
+| ADC lane spread per transition | within 0.6 ns | 0.006 ns (ADC A), 0.031 ns (ADC B) | own flat timing check |
+| Output skew at the pads | within 0.8 ns | DAC clock 0.453 ns after its data, status data at most 0.435 ns after its clock | own flat timing check |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.589 ns and 0.409 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
+| Static IR drop per rail | within 3% | 0.49% | sign-off |
+| Core power of the workload | goal at most 48.0 mW | 37.28 mW (typical corner; 36.88 mW in release 1.3) | sign-off goal |
+| Power of the workload | reported | 66.51 mW (typical corner), of which 29.23 mW in the pads | sign-off |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.7% of branches | sign-off |
+| Mutants caught | 26 of 30 | 26 of 30, 16 of 20 in control | sign-off |
+| Cells | planned 31,000, ceiling 62,000 | 55,395 cells after synthesis, 52,419 logic cells, 9,027 registers | sign-off |
+| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.1% at the start by the floorplan script, 52.1% by the floorplan check; 59.3% after routing | own floorplan check |
+| Die area | at most 6,250,000 um2 | 6,076,225 um2 (2465 um square, held from release 1.2) | sign-off goal |
+| DRC, LVS | clean | clean; the kit's extra rules, which sign-off leaves out above 10,000 cells, ran once and break five rules (run 78, see Open items) | sign-off, `make drc-extra` |
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 62 for both configurations. The records of every run are in
-[runs/](runs/README.rst), and [runs/release_1_3.rst](runs/release_1_3.rst)
-compares release 1.3 with release 1.2 figure by figure.
+run 74. The records of every run are in [runs/](runs/README.rst), and
+[runs/release_1_4.rst](runs/release_1_4.rst) compares release 1.4 with
+release 1.3 figure by figure.
+
+## Release 1.4
+
+Release 1.4 is commit **c18ca7c**. It fixes the ADC lanes' timebase
+(design review W14, W15 and the plan's L1 to L9) in the RTL and lays the
+chip out again.
+
+- Each ADC lane finds its own slip when its DCO runs again: the distance to
+  the other lane's Gray count steps by the samples lost, and the lane moves
+  its counters by that step at its fifth DCO edge. A lane whose DCO kept
+  running is never moved, a one-sample change lies in the dead band, and
+  the core sends no request, so lane resets, disables and core datapath
+  resets no longer touch the reload (specification, Counter reload).
+  `ADCA_RELOADS` and `ADCB_RELOADS` count the reloads.
+- The mainline carries release 1.3's pilot fix in its RTL and its late-pair
+  runs in the bench; the ECO configurations and their make targets are gone.
+- The bench pauses a DCO for whole periods while its stimulus follows true
+  time, so the pause's samples are lost. `lane_events` and `lane_random`
+  check every one-lane event of the plan after each event; on release
+  1.3's function they fail, W14's stuck core and W15's requests among them
+  (run 68), and they pass on release 1.4's RTL and both netlists (run 74).
+- The interface's stop table gains the rows the physics sets: an ADC A
+  pause and its DAC, a lane reset's window, a pause just before a turn
+  boundary, and overlapping pauses.
+- The layout holds release 1.2's die side, pad ring, keep-out, SRAM places,
+  42 spare places and power grid, and runs synthesis, scan, clock trees,
+  routing and the fix stage again.
 
 ## Release 1.3
 
-Release 1.3 is commit **30aac1d**. It fixes design review W13: a next-turn
-pair that came 1 to 3 core cycles after bunch 15's deviation, with both
-DCOs held back and no lock loss, started a second pilot job in release 1.2,
-so the pilot phase stepped twice and that mode's LMS update went wrong.
-
-- The fix is one register, `pilot_taken`, on the ungated core clock: set by
-  the early pilot job of a closed turn, cleared by the next turn start or a
-  relock, and blocking the turn start's pilot request while set
-  (`eco/pilot_job.patch`).
-- It is a metal-only ECO on release 1.2's final database
-  (`flow/metal_eco.tcl`, `eco/pilot_job_map.tcl`): the flop of spare cluster
-  25 with its gate opened from the cluster's tie-high and its reset on the
-  core reset, and six of its gates (or, nand, nor, and, two inverters). 15
-  nets change, 7 of them new. No cell is added, removed, moved or resized.
-  The new wires lie on Metal1 to Metal3; Metal4, Metal5, Via3 and Via4 change
-  only where two touched nets lose old wire, and the base layers and
-  TopVia1 to TopMetal2 are unchanged.
-- The bench patch adds the late-pair run `late_pilot` after `lane_stop` at
-  100 and 64 MHz; it fails on release 1.2's RTL (run 56) and passes on the
-  ECO's RTL and netlists (run 62).
-- The second half of W13, an older FIR tap enabled one turn late after a
-  relock, stays as it is: that tap multiplies the relock turn's history
-  slot, which is all zero, so no kick changes, and its mapping missed setup
-  by 6.63 ns (run 58). Its patch and bench case stay in `eco/` and out of
-  the release (`ECO_LATE_TAP = 0`).
-- Design review P21 is now covered: sign-off's equivalence proved release
-  1.2's final netlist equal to release 1.1's resynthesized RTL, 9,005 of
-  9,005 registers (run 55, `make r11-equiv`).
+Release 1.3 is commit **30aac1d**: release 1.2's layout with a metal-only
+ECO that added the pilot job's flag `pilot_taken` in spare cluster 25 (design
+review W13). Its sign-off from a clean checkout (run 62) gave SIGNOFF OPEN on
+the `tool:` routing row alone, with the frozen check and every goal passed
+(no cell added, removed, moved or resized, 15 nets rerouted); the run with
+the release bars (run 63) failed on that row alone. Its record is
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
 ## Release 1.2
 
@@ -182,7 +185,7 @@ alone, setup +0.102 ns, hold +0.114 ns, CORE insertion 2.46 ns and skew
 0.34 ns, 95.6 mW), run 25 the hand-off views, and run 26 the sign-off run
 with the release bars (see [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-## Rebuilding releases 1.0 to 1.2
+## Rebuilding releases 1.0 to 1.3
 
 Each release is rebuilt from its own release commit in a clean checkout with
 an empty `build/`. This is not part of CI.
@@ -191,7 +194,9 @@ an empty `build/`. This is not part of CI.
 |---|---|---|---|
 | 1.0 | b061386 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | run 24 |
 | 1.1 | d3bcf52 | `make signoff SIGNOFF_FLAGS=--record`, which builds release 1.0 and then the ECO on its layout, then `make handoff` | run 39 |
-| 1.2 | a08f655 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`; release 1.3's `make signoff-base` builds the same layout | runs 51 and 54 |
+| 1.2 | a08f655 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 51 and 54 |
+| 1.3 | 30aac1d | `make signoff SIGNOFF_FLAGS=--record`, which builds release 1.2 and then the metal-only ECO on it, then `make eco2-handoff` | runs 62 and 65 |
+| 1.4 | c18ca7c | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and `make drc-extra` | runs 74, 76 and 78 |
 
 ## Documents
 
@@ -209,57 +214,65 @@ result. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: the lock, design, bench, coverage and mutant checks and the model's tests; the ECO configuration's lock, design and bench on the patched copy; the flow through placement with its checks, the floorplan check's bad case, the equivalence check of the placed netlist and the early sign-off run |
+| `make ci` | the test command, in two lanes side by side: the lock, design, bench, coverage and mutant checks and the model's tests; the flow through placement with its checks, the floorplan check's bad case, the equivalence check of the placed netlist and the early sign-off run |
 | `make synth` | synthesis, with a cell count by unit |
-| `make placed` | floorplan, scan swap, grid, spare cells, placement, scan stitching, detailed placement |
-| `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the ECO stage that repairs the last timing misses on the routed database |
+| `make placed` | floorplan (release 1.2's side and spare places held), scan swap, grid, spare cells, placement, scan stitching, detailed placement |
+| `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the stage that repairs the last timing misses on the routed database |
 | `make checks` | the reset, scan flush and flat timing checks |
-| `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the ECO stage's database (GDS, LEF abstract, Liberty models at the three corners, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
-| `make signoff` | release 1.2 from synthesis to the ECO stage's GDS, then release 1.3's metal-only ECO on it, and for each the sign-off command and the project's own checks on the final netlist and layout (`signoff-base`, `eco2-signoff`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make eco2-src`, `make eco2` | release 1.3's patched copy under `build/cbfb_chip_eco2/src`, and the metal-only ECO stage on release 1.2's final database; `eco2-mapped` writes the rewired netlist before routing, `eco2-timing` the paths through the touched nets |
-| `make eco2-bench-on-1.2` | the patched bench on release 1.2's RTL, which must fail |
-| `make eco2-handoff` | the hand-off views from release 1.3's database, as `make handoff` does for release 1.2 |
-| `make r11-equiv` | sign-off's equivalence of release 1.2's final layout with release 1.1's RTL (commit cad2148) |
-| `make routed-picture`, `make eco2-picture` | the pictures of release 1.2's and release 1.3's final layouts (`runs/routed_1_2.png`, `runs/routed_1_3.png`) |
-| `make integration-tables RUN=N`, `make eco2-integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
+| `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the final database (GDS, LEF abstract, Liberty models at the three corners, each in a session of its own, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
+| `make signoff` | synthesis to the final GDS, then the sign-off command and the project's own checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, in `build/cbfb_chip/drc_extra`, with the markers counted by rule (over two hours on one core) |
+| `make routed-picture` | the picture of the final layout (`runs/routed_1_4.png`) |
+| `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
-clone of an otherwise idle machine it took 10 minutes 7 seconds (run 64),
-bounded by the function lane's bench build and mutants.
+clone, beside other runs, it took 13 minutes 18 seconds (run 77), bounded by
+the function lane's bench build and mutants.
 
 ## Open items
 
 What is not met is listed in `tb/pending`, each with its figure and cause.
-One item stands, in a row for each configuration: the routing check counts
-the nets from each signal port to its bond pad as signal wires on
-TopMetal2, because it takes the port pin that the pad placement draws on
-TopMetal2 over the bond pad for a wire (run 50 showed that it names that pin
-and not the bond pad cell's), while the router lays no wire above
-TopMetal1. It was tried again with sign-off 1.6d (runs 20, 24, 35, 47, 59 and
-62) and still fails. The floorplan check stands in for it, holding the
-router's signal layers to Metal1 to TopMetal1, and release 1.3's frozen
-check shows TopVia1 to TopMetal2 unchanged by its ECO.
+One item stands: the routing check counts the nets from each signal port to
+its bond pad as signal wires on TopMetal2, because it takes the port pin
+that the pad placement draws on TopMetal2 over the bond pad for a wire (run
+50 showed that it names that pin and not the bond pad cell's), while the
+router lays no wire above TopMetal1. It was tried again with sign-off 1.6d
+(runs 20, 24, 35, 47, 59, 62 and 74) and still fails. The floorplan check
+stands in for it, holding the router's signal layers to Metal1 to TopMetal1.
+
+The kit's extra DRC rules, run once on release 1.4's GDS (run 78), break
+five rules: GFil.j (20,370 markers, our own GatPoly fill over the Activ fill,
+not fixed), M2.c1 (6, inside the kit's SRAM decoder), the recommended rules
+Pad.d1R (117) and Pad.kR (576, inside the kit's bond pad), and the main
+table's metal1_pin_Offgrid (2,312 Metal1 pin shapes), which sign-off's DRC
+does not judge. They stay listed with their markers in
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
 Function items that are listed and not fixed (design review):
 
 - W13's second half: in the first 16 turns after a relock, a late next-turn
   pair enables an older FIR tap one turn late. No kick changes, since that
-  tap multiplies the relock turn's all-zero history slot; the fix missed
-  setup on the spares (run 58).
-- W14: at 100 MHz, after ADC B alone was held back 5 core cycles, the core
-  lost lock and had not relocked 20 turns later (a bench probe; not
-  traced).
-- W15: at 64 MHz, after the same hold, the core sent counter-reload requests
-  to both lanes in turn, about 40 a microsecond for 20 us, until it
-  relocked.
-- Release 1.1's items kept by release 1.2 (see Release 1.2 above): bounded
-  FIFO drops while a lane is away, the stop table after a lane reset, and
-  the short ADC A DCO stop.
-- Four mutants survive over all modules, release 1.1's four, with the bar
-  met.
+  tap multiplies the relock turn's all-zero history slot (L5).
+- W16: a core datapath reset while the kick writer is in bucket 0 lets the
+  DAC play the rest of that bucket from an older kick turn; found by
+  `lane_random` with a seed that no sign-off entry uses.
+- W17: the random run plans the kick turn still playing as zero when a
+  pause moves ADC A's count back across a turn start, and fails there with
+  one seed; a gap in the bench.
+- While one ADC lane is away, the other lane's FIFO still drops words, as
+  the interface's Lane enables section bounds them (W11).
+- A pause from sample k-3 to k makes kick turn N late and not exact (zeros
+  at 100 MHz), the first four words after a restart carry the old
+  numbering, and the dead band rests on the specification's derivation,
+  which zero-delay runs cannot show (interface, Lane enables; specification,
+  Counter reload).
+- Overlapping pauses of both DCOs leave the numbering behind the beam by
+  the overlap; `TURN_OFFSET` must be written again.
+- Four mutants survive over all modules, release 1.3's four, with the bar
+  met, and in control logic a new one in the reload's slow rule
+  (`falling` stuck at 1), which no zero-delay run separates (run 74).
+- `lane_random` does not judge the DAC's move where the kicks around it are
+  zero; it prints so.
 
-The kit's extra DRC rules are not run, since the design has over 10,000
-cells. The chain tracing of the floorplan check runs on the placed layout,
-not on the routed one, where the scan flush of the final netlist covers the
-chains. Release 1.3's flag flop is not in a scan chain, so it and its six
-gates are covered by functional patterns alone.
+The chain tracing of the floorplan check runs on the placed layout too, and
+the scan flush of the final netlist covers the chains.
