@@ -10,7 +10,7 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 # Tree settings of the place-and-route tool, if tools/ gives any
 export CTS_ARGS
 
-.PHONY: cts route finish gds back-end clock-report eco eco-gds drc-extra clean-back-end
+.PHONY: cts route finish gds back-end clock-report eco eco-gds clean-back-end
 
 # The back-end stages run on 8 threads. The setting is private so that a
 # rebuild of the placed design keeps its own.
@@ -51,24 +51,6 @@ endef
 
 $(BUILD)/%.gds: flow/gds.py $(BUILD)/%.def
 	$(call gds_from_def,$(BUILD)/$*)
-
-# The kit's extra DRC rules on the final GDS
-# Sign-off runs without these rules ([decks] of its configuration), as a
-# design of over 10,000 cells may, so they run once a release, in a run and
-# folder of their own. The main rule tables and the
-# density rules are sign-off's and stay out. The extra deck runs on one core
-# for over an hour. The script starts as many decks at once as --mp allows,
-# all cores by default, and --density_thr sets the threads of every deck, not
-# only of the density rules, so it is held at one.
-KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-DRC_EXTRA := $(BUILD)/drc_extra
-
-drc-extra: $(BUILD)/eco.gds
-	rm -rf $(DRC_EXTRA)
-	mkdir -p $(DRC_EXTRA)
-	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $<) --topcell=$(DESIGN) --run_dir=$(abspath $(DRC_EXTRA)) \
-	  --mp=$(THREADS) --density_thr=1 --no_feol --no_beol --no_density > $(DRC_EXTRA)/drc.log 2>&1
-	$(PYTHON_EXE) flow/drc_markers.py $(DRC_EXTRA) | tee $(DRC_EXTRA)/markers.txt
 
 # Insertion, skew and lane skew at each corner
 $(BUILD)/final_clocks_%.rpt: flow/clock_report.tcl $(FLOW_COMMON) $(BUILD)/final.odb

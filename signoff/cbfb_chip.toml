@@ -1,6 +1,10 @@
 include = ["signoff/cbfb_chip.limits.toml", "signoff/cbfb_chip_common.toml"]
 design = "design.json"
 
+# DRC with the kit's extra rules took 36 minutes on release 1.4's GDS, its
+# longest deck alone about 35 (run 79), so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/cbfb_chip/synth.v"
 def = "build/cbfb_chip/eco.def"

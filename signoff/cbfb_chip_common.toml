@@ -77,8 +77,3 @@ reason = "Gray FIFO pointers and the Gray published-bucket count, the kick-valid
 scheme = "qualified"
 from = ["u_core.*.storage", "u_core.*.data_out"]
 reason = "FIFO words are read only once the synchronized write pointer covers them, and handshake data is held from the request until its acknowledgement"
-
-# The extra rules run on one core and take over an hour on this die; a
-# release of over 10,000 cells leaves them out too.
-[decks]
-extra_rules = false
