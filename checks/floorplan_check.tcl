@@ -569,21 +569,38 @@ if {[catch {open $build_dir/scan_chains.txt} channel]} {
 
 # Every scan enable pin hangs on the scan_en pad through the AND gate whose
 # other input is the scan_mode pad, and through buffers at most. Repair may
-# buffer scan_mode ahead of the gate too. Repair on
-# the routed layout may put inverters in pairs, so an enable reached through
-# an odd number of them is a fault.
+# buffer either pad's net, put inverters in pairs on it, before or after
+# the gate, and swap the gate's two inputs. An enable reached through an
+# odd number of inverters is a fault.
 set scan_en_pin [pad_iterm scan_en p2c]
+proc is_buffer {master} {
+  return [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $master]
+}
 
-# The scan_mode pad's net and the nets that repair buffers from it
-set scan_mode_nets [list [[pad_iterm scan_mode p2c] getNet]]
-for {set index 0} {$index < [llength $scan_mode_nets]} {incr index} {
-  foreach iterm [[lindex $scan_mode_nets $index] getITerms] {
+# The scan_mode pad's net and the nets that repair drives from it with its
+# own polarity
+set scan_mode_nets {}
+set mode_entries [list [list [[pad_iterm scan_mode p2c] getNet] 0]]
+while {[llength $mode_entries] > 0} {
+  set mode_entries [lassign $mode_entries entry]
+  lassign $entry net inverted
+  if {!$inverted} {
+    lappend scan_mode_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
-      lappend scan_mode_nets [[$inst findITerm X] getNet]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $master]} {
+      lappend mode_entries [list [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend mode_entries [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     }
   }
 }
+
 set reached 0
 set ungated 0
 set inverted_enables 0
@@ -606,13 +623,15 @@ while {[llength $nets] > 0} {
       } else {
         incr reached
       }
-    } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $master]} {
+    } elseif {[is_buffer $master]} {
       lappend nets [list [[$inst findITerm X] getNet] $gated $inverted]
-    } elseif {$gated && [string match sg13g2_inv_* $master]} {
+    } elseif {[string match sg13g2_inv_* $master]} {
       lappend nets [list [[$inst findITerm Y] getNet] $gated [expr {!$inverted}]]
-    } elseif {!$gated && !$inverted && $pin eq "A" && [string match sg13g2_and2_* $master]
-              && [[$inst findITerm B] getNet] in $scan_mode_nets} {
-      lappend nets [list [[$inst findITerm X] getNet] 1 0]
+    } elseif {!$gated && !$inverted && $pin in {A B} && [string match sg13g2_and2_* $master]} {
+      set other [expr {$pin eq "A" ? "B" : "A"}]
+      if {[[$inst findITerm $other] getNet] in $scan_mode_nets} {
+        lappend nets [list [[$inst findITerm X] getNet] 1 0]
+      }
     }
   }
 }
