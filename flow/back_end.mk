@@ -10,7 +10,7 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 # Tree settings of the place-and-route tool, if tools/ gives any
 export CTS_ARGS
 
-.PHONY: cts route finish gds back-end clock-report eco eco-gds clean-back-end
+.PHONY: cts route finish gds back-end clock-report eco eco-gds gds-grid-bad clean-back-end
 
 # The back-end stages run on 8 threads. The setting is private so that a
 # rebuild of the placed design keeps its own.
@@ -37,7 +37,11 @@ $(BUILD)/final.odb $(BUILD)/final.def &: flow/finish.tcl tools/route_checks.tcl 
 # GDS: cell layouts with Activ, GatPoly and metal fill, then the kit's seal
 # ring and its TopMetal fill. The kit's Activ fill is left out, since it
 # covers cells, and its metal fill, which is too sparse in the core.
+# The grid check then holds every shape outside the kit's cells to the 5 nm
+# grid, since sign-off's DRC leaves the kit's grid rules out. A GDS that
+# fails it is deleted.
 die_size = $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$$(2) / units; exit}' $(1))
+GDS_SCRIPTS := flow/gds.py flow/gds_views.py flow/gds_grid.py
 
 # gds_from_def PATH (without .def)
 define gds_from_def
@@ -47,10 +51,21 @@ define gds_from_def
 	  -rd width=$(call die_size,$(1).def,7) -rd height=$(call die_size,$(1).def,8)
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(1).gds $(1)_sealed.gds
 	rm -f $(1)_cells.gds $(1)_sealed.gds
+	$(PYTHON_EXE) flow/gds_grid.py --gds $(1).gds
 endef
 
-$(BUILD)/%.gds: flow/gds.py $(BUILD)/%.def
+$(BUILD)/%.gds: $(GDS_SCRIPTS) $(BUILD)/%.def
 	$(call gds_from_def,$(BUILD)/$*)
+
+# The grid check must stop on one Metal1 fill box 2 nm off the grid, which
+# it adds to its own copy of the final GDS.
+gds-grid-bad: $(BUILD)/eco.gds
+	if $(PYTHON_EXE) flow/gds_grid.py --gds $< --add-off-grid 8/22 1000.002 1000.000 \
+	    > $(BUILD)/gds_grid_bad.log 2>&1; then \
+	  echo "grid check passed a shape off the grid"; exit 1; \
+	fi
+	grep "gds grid: .* off the 5 nm grid; first: Metal1 fill (8/22) in cell $(DESIGN) at (1000.002, 1000.000) um" \
+	  $(BUILD)/gds_grid_bad.log
 
 # Insertion, skew and lane skew at each corner
 $(BUILD)/final_clocks_%.rpt: flow/clock_report.tcl $(FLOW_COMMON) $(BUILD)/final.odb
@@ -80,5 +95,4 @@ clean-back-end:
 	rm -f $(BUILD)/{cts,route,final,eco_shift,eco}.{odb,def} $(BUILD)/{final,eco}.gds $(BUILD)/{final,eco_shift,eco}.{v,spef} \
 	  $(BUILD)/{cts,cts_hold_shift,cts_hold_func,route,finish,eco_shift,eco,final_clocks_slow,final_clocks_fast}.log \
 	  $(BUILD)/*_timing.rpt $(BUILD)/final_clocks_*.rpt $(BUILD)/cts_tree.rpt \
-	  $(BUILD)/route_{congestion,drc,antennas}.rpt $(BUILD)/final_{drc,antennas}.rpt
-	rm -rf $(DRC_EXTRA)
+	  $(BUILD)/route_{congestion,drc,antennas}.rpt $(BUILD)/final_{drc,antennas}.rpt $(BUILD)/gds_grid_bad.log
