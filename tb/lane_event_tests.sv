@@ -215,10 +215,31 @@ module lane_event_tests (
   // went by while both were stopped.
   realtime stopped_from[2];
   realtime stopped_until[2];
+  int jump[2];
   int paused_for[2];
   int moved_by[2];
   longint base_delay[2];
   longint frozen_count;
+
+  function automatic int distance_offset(int lane);
+    return cbfb_tb.distance_offset(lane == LANE_ADCB);
+  endfunction
+
+  // Move of a lane whose distance steps by jump at its restart, from an
+  // offset against its reference. A step inside the band looks like the
+  // fall of a running lane and is passed over, unless the offset then
+  // stands two or more samples ahead, which the slow rule takes.
+  int creeping;
+
+  function automatic int predicted_move(int lane, int jump);
+    int total;
+    int step;
+    total = cbfb_tb.reload_slip(jump + distance_offset(lane));
+    step = cbfb_tb.reload_slip(jump);
+    if ((step < -1 || step > 1) && (total < -1 || total > 1)) return total;
+    if (total >= 2) return total;
+    return 0;
+  endfunction
 
   function automatic int dead_band(int samples);
     int slip;
@@ -256,7 +277,30 @@ module lane_event_tests (
     residue[lane] = base_residue[lane] + cbfb_tb.reload_slip(offset);
     lost_turns[lane] = base_lost[lane] + (offset - cbfb_tb.reload_slip(offset)) / 256;
     cbfb_tb.u_adca.stimulus_delay = base_delay[LANE_ADCA] + residue[LANE_ADCA] - base_residue[LANE_ADCA];
-    cbfb_tb.u_adcb.stimulus_delay = base_delay[LANE_ADCB] + residue[LANE_ADCA] - base_residue[LANE_ADCA];
+    cbfb_tb.u_adcb.stimulus_delay = base_delay[LANE_ADCB] + residue[LANE_ADCB] - base_residue[LANE_ADCB];
+  endtask
+
+  // Distance offsets after the event's pauses. A lane that moved stands on
+  // its reference at today's order. One that paused inside the band keeps
+  // the samples it lost, and the other lane sees its slip less its jump.
+  task automatic settle_distances();
+    // Pauses that overlapped leave the lanes in step within a sample
+    if (paused_for[LANE_ADCA] != 0 && paused_for[LANE_ADCB] != 0) begin
+      for (int l = LANE_ADCA; l <= LANE_ADCB; l++) cbfb_tb.distance_excess[l] = -cbfb_tb.order_term(l == LANE_ADCB);
+      return;
+    end
+    for (int l = LANE_ADCA; l <= LANE_ADCB; l++) begin
+      if (paused_for[l] == 0) continue;
+      if (moved_by[l] != 0) begin
+        cbfb_tb.distance_excess[l] = -cbfb_tb.order_term(l == LANE_ADCB);
+      end else begin
+        cbfb_tb.distance_excess[l] = cbfb_tb.reload_slip(cbfb_tb.distance_excess[l] + jump[l]);
+      end
+      if (paused_for[other_lane(l)] == 0) begin
+        cbfb_tb.distance_excess[other_lane(l)] = cbfb_tb.reload_slip(cbfb_tb.distance_excess[other_lane(l)]
+                                                                      + moved_by[l] - jump[l]);
+      end
+    end
   endtask
 
   // Pause of a lane's DCO from the given true count on
@@ -311,10 +355,26 @@ module lane_event_tests (
       cbfb_tb.u_adcb.pause_lost(periods);
     end
     if (stopped_until[other] > $realtime) begin
-      set_move(lane, dead_band(periods - both_stopped(other, lane)));
-      set_move(other, dead_band(paused_for[other] - both_stopped(lane, other)));
+      // The lane that runs again last also sees the first one's move.
+      // Where that one paused first, the last one's distance fell by its
+      // jump before the last one stopped.
+      jump[lane] = periods - both_stopped(other, lane);
+      jump[other] = paused_for[other] - both_stopped(lane, other);
+      if (stopped_until[lane] > stopped_until[other]) begin
+        set_move(other, predicted_move(other, jump[other]));
+        set_move(lane, predicted_move(lane, jump[lane] + moved_by[other] - jump[other]));
+      end else begin
+        set_move(lane, predicted_move(lane, jump[lane]));
+        set_move(other, predicted_move(other, jump[other] + moved_by[lane]));
+      end
     end else begin
-      set_move(lane, dead_band(periods));
+      jump[lane] = periods;
+      set_move(lane, predicted_move(lane, jump[lane]));
+    end
+    if (moved_by[lane] != 0 && cbfb_tb.reload_slip(jump[lane]) >= -1 && cbfb_tb.reload_slip(jump[lane]) <= 1) begin
+      creeping++;
+      $display("%t %s: %s moves %0d samples by the slow rule, later than the DAC window allows for", $realtime,
+               event_what, lane_name(lane), moved_by[lane]);
     end
 
     // A moved count sets the gap bit some edges after the restart, and a
@@ -471,13 +531,18 @@ module lane_event_tests (
   // plan then changes while the DAC still plays it from its old position.
   plan_t old_kind[5];
   int old_case[5];
+  int old_start[5];
   int old_first;
 
   task automatic keep_old_plan(longint count);
+    int start;
     old_first = int'(count >>> 8) - 2;
+    start = cbfb_tb.playing_start();
     for (int i = 0; i < 5; i++) begin
       old_kind[i] = cbfb_tb.u_dac.plan_kind[old_first + i];
       old_case[i] = cbfb_tb.u_dac.plan_case_turn[old_first + i];
+      if (cbfb_tb.u_dac.lineup_known[old_first + i]) start = cbfb_tb.u_dac.lineup[old_first + i];
+      old_start[i] = start;
     end
   endtask
 
@@ -491,56 +556,65 @@ module lane_event_tests (
     plan_t kind;
     int reference;
     zero_ok = 1'b0;
-    turn = int'(count >>> 8) - 1;
-    start = cbfb_tb.u_dac.lineup_known[turn] ? cbfb_tb.u_dac.lineup[turn] : cbfb_tb.playing_start();
-    turn = int'((count - start) >>> 8);
-    if (cbfb_tb.u_dac.lineup_known[turn]) start = cbfb_tb.u_dac.lineup[turn];
-    sample = int'(count - 256 * longint'(turn) - start);
-    if (sample < 0 || sample > 255) return -1;
-    kind = cbfb_tb.u_dac.plan_kind[turn];
-    reference = cbfb_tb.u_dac.plan_case_turn[turn];
-    if (old && turn >= old_first && turn < old_first + 5) begin
+    if (old) begin
+      turn = -1;
+      for (int i = 0; i < 5; i++) begin
+        if (count - 256 * longint'(old_first + i) - old_start[i] >= 0) turn = old_first + i;
+      end
+      if (turn < 0) return -1;
+      start = old_start[turn - old_first];
       kind = old_kind[turn - old_first];
       reference = old_case[turn - old_first];
+    end else begin
+      turn = int'(count >>> 8) - 1;
+      start = cbfb_tb.u_dac.lineup_known[turn] ? cbfb_tb.u_dac.lineup[turn] : cbfb_tb.playing_start();
+      turn = int'((count - start) >>> 8);
+      if (cbfb_tb.u_dac.lineup_known[turn]) start = cbfb_tb.u_dac.lineup[turn];
+      kind = cbfb_tb.u_dac.plan_kind[turn];
+      reference = cbfb_tb.u_dac.plan_case_turn[turn];
     end
-    zero_ok = kind == PLAN_BUCKET_OR_ZERO || kind == PLAN_SAMPLE_OR_ZERO;
+    sample = int'(count - 256 * longint'(turn) - start);
+    if (sample < 0 || sample > 255) return -1;
+    zero_ok = kind == PLAN_BUCKET_OR_ZERO || kind == PLAN_SAMPLE_OR_ZERO || kind == PLAN_CUT;
     case (kind)
       PLAN_ZERO: return 0;
-      PLAN_EXACT, PLAN_BUCKET_OR_ZERO, PLAN_SAMPLE_OR_ZERO:
+      PLAN_EXACT, PLAN_BUCKET_OR_ZERO, PLAN_SAMPLE_OR_ZERO, PLAN_CUT:
         return int'(cbfb_tb.u_dac.expected(reference, sample, 1'b0));
       default: return -1;
     endcase
   endfunction
 
   // DAC edges after an ADC A restart. The first 8 still play the old
-  // position, as their old code or zero, and the rest play the moved one,
-  // or zero after a move back, since the read position never steps back.
-  // The move is seen only at an edge where the two positions would send
-  // different codes, and a window without one fails.
+  // position, as their old code or zero. Where the count moved, every later
+  // edge sends zero until the relock. An edge shows the move where a DAC
+  // that went on playing would have sent a nonzero code there: one that it
+  // launched before the pause, after a move back, or one of a kick turn
+  // published before the pause, after a move forward. A window without
+  // such an edge fails in the event list.
   localparam int STALE_EDGES = 8;
 
   int stale_most = -1;
   int stale_least = 1 << 20;
 
   // The event list places every ADC A pause where the move can be seen. A
-  // random event need not, and its window then goes unchecked and counted.
+  // random event need not, and it is then repeated where it can.
   bit judge_windows;
   int unjudged;
+  bit move_unjudged;
 
-  task automatic check_stale_edges(output int stale, output bit judged);
+  task automatic check_stale_edges(output int stale, output int shown, output bit judged);
     int moved;
     int old;
     int unmoved;
     bit moved_zero;
     bit old_zero;
-    logic [13:0] seen;
+    longint moved_count;
+    logic [13:0] launched;
     stale = 0;
+    shown = 0;
     judged = 1'b0;
     for (int i = 1; i <= STALE_WINDOW; i++) begin
-      moved = planned_code(window_count + i + window_slip, 1'b0, moved_zero);
-      if (moved >= 0 && int'(window_codes[i - 1]) != moved && !(window_slip < 0 && window_codes[i - 1] == 14'h0)) begin
-        stale = i;
-      end
+      if (window_codes[i - 1] != 14'h0) stale = i;
     end
     if (stale > stale_most) stale_most = stale;
     if (stale < stale_least) stale_least = stale;
@@ -551,8 +625,8 @@ module lane_event_tests (
       unmoved = planned_code(window_count + i, 1'b0, old_zero);
       if (window_codes[i - 1] != 14'h0 && !(old >= 0 && int'(window_codes[i - 1]) == old)
           && !(unmoved >= 0 && int'(window_codes[i - 1]) == unmoved)) begin
-        problem("DAC", $sformatf("DAC edge %0d after the restart sent %0d, neither zero nor the code of count %0d",
-                                 i, $signed(window_codes[i - 1]), window_count + i));
+        problem("DAC", $sformatf("DAC edge %0d after the restart sent %0d, neither zero nor the code %0d of count %0d",
+                                 i, $signed(window_codes[i - 1]), $signed(14'(old)), window_count + i));
         return;
       end
     end
@@ -563,28 +637,54 @@ module lane_event_tests (
 
     // Moved position
     for (int i = STALE_EDGES + 1; i <= STALE_WINDOW; i++) begin
-      seen = window_codes[i - 1];
-      moved = planned_code(window_count + i + window_slip, 1'b0, moved_zero);
-      old = planned_code(window_count + i, 1'b1, old_zero);
-      unmoved = planned_code(window_count + i, 1'b0, old_zero);
-      if (seen == 14'h0 && (moved_zero || window_slip < 0)) begin
-        if (window_slip < 0 && old > 0 && unmoved > 0) judged = 1'b1;
-        continue;
-      end
-      if (moved >= 0 && int'(seen) != moved) begin
-        problem("DAC", $sformatf("DAC edge %0d after the restart sent %0d, not the code %0d of the moved count %0d",
-                                 i, $signed(seen), $signed(14'(moved)), window_count + i + window_slip));
+      moved_count = window_count + i + window_slip;
+      if (window_codes[i - 1] != 14'h0) begin
+        problem("DAC", $sformatf("DAC edge %0d after the restart sent %0d at the moved count %0d, not zero",
+                                 i, $signed(window_codes[i - 1]), moved_count));
         return;
       end
-      if (moved >= 0 && old >= 0 && unmoved >= 0 && old != int'(seen) && unmoved != int'(seen)) judged = 1'b1;
+      if (window_slip < 0 && moved_count > window_count) begin
+        if (moved_count <= window_count + STALE_EDGES && window_codes[int'(moved_count - window_count) - 1] != 14'h0) shown++;
+      end else if (window_slip < 0) begin
+        if (cbfb_tb.u_dac.captured(moved_count, launched) && launched != 14'h0) shown++;
+      end else begin
+        moved = planned_code(moved_count, 1'b1, moved_zero);
+        if (moved > 0) shown++;
+      end
     end
+    judged = shown != 0;
     if (!judged) begin
       unjudged++;
       if (judge_windows) begin
-        problem("DAC", $sformatf("the DAC move cannot be seen, since edges %0d to %0d would send the same codes from either position",
+        problem("DAC", $sformatf("the DAC move cannot be seen, since edges %0d to %0d would send zero from the moved position too",
                                  STALE_EDGES + 1, STALE_WINDOW));
       end
     end
+  endtask
+
+  // Underruns of an ADC A pause that moved the count, as the checker gives
+  // them. Other actions of the event can add underruns before the pause,
+  // and then the count is only bounded below.
+  task automatic check_move_underruns(int underruns, int relock, bit alone, inout string text);
+    longint landing;
+    longint resumed;
+    int lowest;
+    int spread;
+    landing = window_edge + STALE_EDGES + 1;
+    resumed = cbfb_tb.u_dac.edge_of_turn(relock + 1, landing);
+    if (resumed < 0) begin
+      problem("underruns", $sformatf("kick turn %0d after the relock was not found on the DAC edges", relock + 1));
+      return;
+    end
+    cbfb_tb.u_dac.move_underruns(landing, resumed, window_count, relock, lowest, spread);
+    if (underruns < lowest || (alone && underruns > lowest + spread)) begin
+      string bound;
+      bound = " or more";
+      if (alone) bound = $sformatf(" to %0d", lowest + spread);
+      problem("underruns", $sformatf("%0d underruns from the move to kick turn %0d, expected %0d%s", underruns,
+                                     relock + 1, lowest, bound));
+    end
+    text = $sformatf("%s, %0d underruns after the move", text, underruns);
   endtask
 
   // Kick turn N after a pause from sample k-3 to k. Its buckets that were
@@ -663,6 +763,7 @@ module lane_event_tests (
 
   task automatic recover();
     $display("%t %s: back to a known state from rst_n", $realtime, event_what);
+    while (!cbfb_tb.dco_phase_held()) @(posedge adca_dco);
     cbfb_tb.u_adca.stimulus_delay = run_delay[LANE_ADCA];
     cbfb_tb.u_adcb.stimulus_delay = run_delay[LANE_ADCB];
     cbfb_tb.start_case(200.0);
@@ -718,7 +819,9 @@ module lane_event_tests (
     int last_high;
     int last_low;
     int hit;
+    int playing;
     int stale;
+    int shown;
     bit judged;
     real relock_turns;
     real latency;
@@ -730,6 +833,7 @@ module lane_event_tests (
 
     lane = e.lane;
     other = other_lane(lane);
+    while (!cbfb_tb.dco_phase_held()) @(posedge adca_dco);
     event_what = $sformatf("lane event %0d", number);
     problems = "";
     problem_tags.delete();
@@ -755,6 +859,7 @@ module lane_event_tests (
     foreach (base_lost[i]) begin
       base_lost[i] = lost_turns[i];
       base_residue[i] = residue[i];
+      jump[i] = 0;
       moved_by[i] = 0;
       paused_for[i] = 0;
       stopped_until[i] = 0.0;
@@ -769,6 +874,8 @@ module lane_event_tests (
     late_bounded = 1'b0;
     core_reset_time = -1.0;
     window_edge = -1;
+    window_slip = 0;
+    cbfb_tb.u_dac.first_pass_last = -1;
     started = 0;
     first = lane_turn_start(lane, turn) + e.sample;
     enable_turn = -1;
@@ -833,7 +940,8 @@ module lane_event_tests (
         end
         if (core_reset_time >= 0.0) begin
           hit = cbfb_tb.kick_turn_at(core_reset_count);
-          cbfb_tb.plan_turns(hit, last_high, PLAN_SAMPLE_OR_ZERO, cbfb_tb.segment_shift);
+          cbfb_tb.plan_turns(hit, last_high > hit ? last_high : hit + 1, PLAN_CUT, cbfb_tb.segment_shift);
+          if (last_high < hit + 1) last_high = hit + 1;
         end else if (stop_late) begin
           late_turn = last_high;
           cbfb_tb.u_dac.set_plan(late_turn, late_turn, PLAN_SKIP, 0, 1'b0);
@@ -841,6 +949,15 @@ module lane_event_tests (
           cbfb_tb.plan_turns(last_high, last_high, PLAN_BUCKET_OR_ZERO, cbfb_tb.segment_shift);
         end
         cbfb_tb.u_dac.set_plan(last_high + 1, relock_first - 1, PLAN_ZERO, 0, 1'b0);
+
+        // After ADC A's move the DAC sends zeros up to the relock. What it
+        // sent before the pause is judged by the plan that stood then.
+        if (moved_by[LANE_ADCA] != 0) begin
+          playing = cbfb_tb.kick_turn_at(frozen_count);
+          keep_old_plan(frozen_count);
+          cbfb_tb.u_dac.keep_first_pass(frozen_count, playing - 1);
+          cbfb_tb.u_dac.set_plan(playing, relock_first - 1, PLAN_ZERO, 0, 1'b0);
+        end
         cbfb_tb.u_dac.allow_cut(256 * longint'(relock_first) + cbfb_tb.case_turn_offset - 1,
                                 256 * longint'(relock_first + 1));
         map_relock(relock_first);
@@ -869,7 +986,7 @@ module lane_event_tests (
     if (16'(value[15:0] - relocks_before[15:0]) > 16'd1) begin
       problem("RELOCKS", $sformatf("RELOCKS went from %0d to %0d", relocks_before[15:0], value[15:0]));
     end
-    reloads_text = "reloads";
+    reloads_text = $sformatf("moves A %0d B %0d, reloads", moved_by[LANE_ADCA], moved_by[LANE_ADCB]);
     for (int l = LANE_ADCA; l <= LANE_ADCB; l++) begin
       read_counter(l == LANE_ADCA ? REG_ADCA_RELOADS : REG_ADCB_RELOADS, l == LANE_ADCA ? "ADCA_RELOADS" : "ADCB_RELOADS",
                    reloads_after[l], ok);
@@ -908,8 +1025,11 @@ module lane_event_tests (
       cbfb_tb.check_relock(checked_relock, {event_what, ", relock at a known turn"});
     end
 
-    // Stop table: the kick turns up to the relock
+    // Stop table: the kick turns up to the relock. ADC B's offset then
+    // crosses zero and back while the kicks come back.
     cbfb_tb.wait_count(256 * longint'(checked_relock + 1) + 100);
+    settle_distances();
+    cbfb_tb.dco_phase_excursion();
     cbfb_tb.read_value(REG_ADCA_GAPS, gaps_relocked[LANE_ADCA]);
     cbfb_tb.read_value(REG_ADCB_GAPS, gaps_relocked[LANE_ADCB]);
     cbfb_tb.wait_checked(checked_relock - 1);
@@ -934,16 +1054,27 @@ module lane_event_tests (
         else window_zero[place]++;
       end
     end
+    move_unjudged = 1'b0;
     if (window_edge >= 0) begin
-      check_stale_edges(stale, judged);
-      stale_text = $sformatf(", %0d stale DAC edges", stale);
+      check_stale_edges(stale, shown, judged);
+      stale_text = $sformatf(", %0d DAC edges from the old position, move shown on %0d", stale, shown);
       if (!judged) stale_text = {stale_text, ", move not seen"};
+      move_unjudged = !judged;
     end
 
     // Kicks from the relock on, on time and exact, and nothing dropped
     cbfb_tb.wait_count(256 * longint'(checked_relock + 2) + 16);
     cbfb_tb.read_value(REG_DAC_UNDERRUNS, underruns_relocked);
-    if (late_turn >= 0) check_late_turn(underruns_relocked[15:0] - underruns_before[15:0], checked_relock, last_text);
+    if (window_edge >= 0 && window_slip != 0) begin
+      if (checked_relock == relock) begin
+        check_move_underruns(int'(16'(underruns_relocked[15:0] - underruns_before[15:0])), checked_relock,
+                             e.kind == EVENT_PAUSE && lane == LANE_ADCA && e.overlap == WITH_NONE, stale_text);
+      end else begin
+        stale_text = {stale_text, ", underruns unchecked after a second relock"};
+      end
+    end else if (late_turn >= 0) begin
+      check_late_turn(underruns_relocked[15:0] - underruns_before[15:0], checked_relock, last_text);
+    end
     errors_stop = cbfb_tb.u_dac.errors;
     cbfb_tb.wait_count(256 * longint'(cbfb_tb.first_active_turn + cbfb_tb.segment_shift + 2));
     cbfb_tb.wait_checked(cbfb_tb.first_active_turn + cbfb_tb.segment_shift + 1);
@@ -985,6 +1116,7 @@ module lane_event_tests (
     run_delay[LANE_ADCA] = cbfb_tb.u_adca.stimulus_delay;
     run_delay[LANE_ADCB] = cbfb_tb.u_adcb.stimulus_delay;
     cbfb_tb.start_clocks();
+    cbfb_tb.start_dco_jitter();
     cbfb_tb.start_case(200.0);
     cbfb_tb.wait_count(256 * longint'(cbfb_tb.relock_turn + 2) + 128);
     cbfb_tb.check_relock(cbfb_tb.relock_turn, "lane events, start");
@@ -1006,7 +1138,7 @@ module lane_event_tests (
     $display("%s: %0d events, %0d failed; relock %0.2f to %0.2f turns after both lanes ran; stale DAC edges after an ADC A pause %0d to %0d",
              name, count, event_failures, relock_turns_least, relock_turns_most, stale_least, stale_most);
     if (unjudged != 0) begin
-      $display("%s: DAC move not seen and not checked after %0d ADC A pauses", name, unjudged);
+      $display("%s: DAC move not seen after %0d ADC A pauses, each repeated where it shows", name, unjudged);
     end
     for (int i = 0; i <= 16; i++) begin
       if (late_zero[i] != 0) begin
@@ -1039,6 +1171,7 @@ module lane_event_tests (
   // over the turn, alone and overlapped
   task automatic run_lane_events();
     lane_event_t events[$];
+    int repeats;
     int sizes[$];
     int places[$];
     int offset;
@@ -1047,7 +1180,8 @@ module lane_event_tests (
     int k;
     offset = cbfb_tb.dco_period_ns > 12.0 ? 7 : 24;
     start_events(offset);
-    judge_windows = 1'b1;
+    judge_windows = 1'b0;
+    repeats = 0;
     k = cbfb_tb.case_turn_offset;
 
     // Pauses from 2 samples to several turns, with the two around the
@@ -1088,12 +1222,109 @@ module lane_event_tests (
       events.push_back(make_event(lane, EVENT_DISABLE, 0, 0, WITH_CORE, 0, 200));
     end
 
+    if ($value$plusargs("move_event=%d", only)) events.delete();
     if ($value$plusargs("lane_event=%d", only)) begin
       run_event(events[only - 1], only);
     end else begin
-      foreach (events[i]) run_event(events[i], i + 1);
+      foreach (events[i]) begin
+        run_event(events[i], i + 1);
+        repeat_unseen(events[i], i + 1, repeats);
+      end
     end
     report_events("lane_events", events.size());
+    cbfb_tb.expect_error_counters(0, 0, 0);
+
+    // ADC A moves at TURN_OFFSET 0 and at one far into the turn
+    if (!$value$plusargs("lane_event=%d", only)) begin
+      run_move_events(0);
+      run_move_events(cbfb_tb.dco_period_ns > 12.0 ? 200 : 131);
+    end
+  endtask
+
+  // A forward move of m samples from a pause at sample s shows at the DAC
+  // when the moved position still lies in the last kick turn published
+  // before the pause. Pauses at the core turn boundary publish that turn
+  // late, so they are left out.
+  function automatic bit move_visible(int s, int m);
+    int k;
+    int start;
+    int place;
+    k = cbfb_tb.case_turn_offset;
+    start = cbfb_tb.playing_start();
+    place = (s - k) & 255;
+    if (place == 0 || place >= 252) return 1'b0;
+    return s + 2 * STALE_EDGES + m <= (s >= k ? start + 255 : start - 1);
+  endfunction
+
+  function automatic int visible_place(int periods, int first);
+    int slip;
+    slip = predicted_move(LANE_ADCA, periods);
+    for (int i = 0; i < 64; i++) begin
+      int place;
+      place = (first + 53 * i) & 255;
+      if (slip <= 0 || move_visible(place, slip)) return place;
+    end
+    return first;
+  endfunction
+
+  // Where the kicks around ADC A's move were zero, or a late turn hid it,
+  // the same pause again alone, where the move shows
+  task automatic repeat_unseen(lane_event_t e, int number, inout int repeats);
+    lane_event_t again;
+    if (!move_unjudged) return;
+    again = make_event(LANE_ADCA, EVENT_PAUSE, e.lane == LANE_ADCA ? e.periods : e.other_periods, 0, WITH_NONE, 0, 0);
+    again.sample = visible_place(again.periods, cbfb_tb.case_turn_offset + 10);
+    $display("lane event %0d: DAC move not seen, repeated alone from sample %0d", number, again.sample);
+    run_event(again, number);
+    repeats++;
+  endtask
+
+  // Pause length that gives ADC A a slip of target samples, plus whole
+  // turns, from the offset its distance has now. Where that pause would
+  // step the distance inside the band, the plain length is used.
+  function automatic int periods_for(int target, int turns);
+    int periods;
+    periods = ((target - distance_offset(LANE_ADCA)) % 256 + 256) % 256;
+    if (cbfb_tb.reload_slip(periods) >= -1 && cbfb_tb.reload_slip(periods) <= 1) periods = (target % 256 + 256) % 256;
+    return periods + 256 * turns;
+  endfunction
+
+  // ADC A pauses that move its count forward, back, and back across a
+  // turn start, at one turn offset, each where the kicks around it are
+  // nonzero, so that the DAC shows the move. Each is given as the slip it
+  // should make, a number of whole turns more, and a sample to start from,
+  // or -1 for one where the move shows.
+  task automatic run_move_events(int offset);
+    int slips[$];
+    int turns[$];
+    int places[$];
+    int k;
+    int only;
+    int count;
+    string name;
+    start_events(offset);
+    judge_windows = 1'b1;
+    k = cbfb_tb.case_turn_offset;
+    name = $sformatf("lane_events, ADC A moves at TURN_OFFSET %0d", k);
+    slips = '{2, 5, 37, 100, 127, 60, -127, -56, -2, -128, -56};
+    turns = '{0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 2};
+    places = '{-1, -1, -1, -1, -1, -1, k + 30, k + 101, k + 172, k + 243, k + 58};
+
+    // Across a turn start: from just before sample 0, and back over it
+    slips = {slips, 12, -56, -56, -127, -128};
+    turns = {turns, 0, 0, 0, 0, 0};
+    places = {places, 252, 250, 5, 30, 75};
+    count = slips.size();
+    if (!$value$plusargs("move_event=%d", only)) only = 0;
+    for (int i = 0; i < count; i++) begin
+      int periods;
+      int place;
+      if (only != 0 && only != i + 1) continue;
+      periods = periods_for(slips[i], turns[i]);
+      place = places[i] < 0 ? visible_place(periods, k + 10 + 29 * i) : places[i] & 255;
+      run_event(make_event(LANE_ADCA, EVENT_PAUSE, periods, place, WITH_NONE, 0, 0), i + 1);
+    end
+    report_events(name, count);
     cbfb_tb.expect_error_counters(0, 0, 0);
   endtask
 
@@ -1120,6 +1351,7 @@ module lane_event_tests (
 
   task automatic run_lane_random();
     lane_event_t e;
+    int repeats;
     int count;
     int only;
     int offset;
@@ -1132,11 +1364,19 @@ module lane_event_tests (
     $display("lane_random: seed %0d, %0d events, TURN_OFFSET %0d", cbfb_tb.seed, count, offset);
     start_events(offset);
     judge_windows = 1'b0;
+    repeats = 0;
     for (int i = 0; i < count; i++) begin
       e.lane = draw(0, 1);
       e.sample = draw(0, 255);
       e.periods = draw_periods();
       e.other_periods = draw_periods();
+
+      // A pause one sample short of whole turns leaves the other lane's
+      // distance a sample further ahead, which with the DCO offset can
+      // make that lane move by the slow rule some cycles later, at a time
+      // the bench does not follow
+      if (e.periods % 256 == 255) e.periods--;
+      if (e.other_periods % 256 == 255) e.other_periods--;
       e.delay = draw(1, 60);
       pick = draw(0, 99);
       e.kind = pick < 55 ? EVENT_PAUSE : pick < 72 ? EVENT_RESET : pick < 90 ? EVENT_DISABLE : EVENT_CORE;
@@ -1148,8 +1388,13 @@ module lane_event_tests (
       if (e.overlap == WITH_DISABLE && e.sample < 40) e.sample += 40;
       if (e.kind == EVENT_DISABLE) e.sample = e.overlap == WITH_OTHER_PAUSE ? draw(0, 200) : 0;
       if (e.overlap == WITH_OTHER_PAUSE && e.kind == EVENT_PAUSE && e.delay >= e.periods) e.delay = e.periods - 1;
-      if (only == 0 || only == i + 1) run_event(e, i + 1);
+      if (only == 0 || only == i + 1) begin
+        run_event(e, i + 1);
+
+        repeat_unseen(e, i + 1, repeats);
+      end
     end
+    if (repeats != 0) $display("lane_random: %0d ADC A pauses repeated where the kicks around them are not zero", repeats);
     report_events("lane_random", count);
     cbfb_tb.expect_error_counters(0, 0, 0);
   endtask
