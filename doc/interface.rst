@@ -194,6 +194,13 @@ to each counter: 128 for the 64 ``ctl_clk`` cycles, up to two for the core's
 synchronizer and two for the FIFO's. The same rule holds after ``rst_n``, with
 the lane counting from the release of its own synchronizer.
 
+A core datapath reset stops the kick writer at once, at any core cycle, and
+the DAC stops playing kicks. The samples already written still go out, and
+every later one is zero: a bucket that goes out wholly or partly as zeros
+counts once in ``DAC_UNDERRUNS``, and no sample of an older kick turn is
+sent. The kicks come back with the first kick turn after the relock that
+follows the reset, as after any relock.
+
 Requests cross to the core through a 4-word FIFO. A packet that finds the
 FIFO full is dropped and counts in ``CMD_ERRORS``. At the core's rate this
 happens only if more than four packets arrive during a core reset.
@@ -421,8 +428,13 @@ start position leaves more time, it can be played.
 
 DAC_CLK stops with ADCA_DCO, so the kick samples whose slots fall inside a
 pause of ADC A are lost. From the restart the DAC sends 8 samples from its
-old position, until ADC A's reload has moved its position, and then
-continues from the moved position, which is in step with the beam again.
+old position, until ADC A's reload has moved its position. From the moved
+position on, whether the move was forward or back, it sends zeros until the
+relock, counting one underrun for the bucket it lands in and one for each
+bucket it starts after that, and the relock's first kick turn plays as after
+any relock. It never sends a sample again that it sent before the pause. A
+pause that moves no counter (one sample, or a whole number of turns) leaves
+the DAC playing from its old position.
 
 When both DCOs are paused at the same time, neither lane can measure the
 samples of the overlap, so both lose them, as in a pause of both DCOs
@@ -723,3 +735,8 @@ Where requests meet
    * - The DAC reaching a bucket that is not published
      - 16 zero samples and one count in ``DAC_UNDERRUNS``, never a stale
        sample
+   * - The DAC reaching a sample of a published bucket that is not yet
+       written (the writer stopped inside the bucket by a core datapath
+       reset)
+     - that sample and the rest of the bucket as zeros, and one count in
+       ``DAC_UNDERRUNS``, never a stale sample

@@ -89,9 +89,9 @@ constraints by ``set_max_delay -ignore_clock_latency`` with
    * - Kick buffer data
      - CORE, ADCA_DCO east
      - two two-port SRAMs, one write and one read port
-   * - Published-bucket count
+   * - Written-sample count
      - CORE, ADCA_DCO east
-     - 9-bit Gray count through two-flop synchronizers
+     - 13-bit Gray count through two-flop synchronizers
    * - Kick-valid flag
      - CORE, ADCA_DCO east
      - two-flop synchronizer, acknowledged back
@@ -255,7 +255,7 @@ that pair numbers the core's turn.
 
 A relock resets the processing state as if the turns before R never
 happened: mean phases, mode accumulators, the history, the pilot phase and
-the LMS state start afresh, and the published-bucket count is reloaded
+the LMS state start afresh, and the written-sample count is reloaded
 (see Kick buffer). The core then sends zero kicks until the 16-turn history
 has refilled.
 
@@ -646,28 +646,44 @@ Kick turn T+1 is written into the kick buffer of its parity, ``u_kick_ram0``
 for even turns and ``u_kick_ram1`` for odd ones, in bunch order with bunch 0
 first. The 16 samples of a bucket are written in 16 consecutive core cycles.
 A bucket is *published* when its first sample is written: the writer never
-stalls within a bucket and writes faster than the DAC reads, so the reader
-cannot overtake it.
+stalls within a bucket and writes faster than the DAC reads, so in steady
+operation the reader cannot overtake it. A core datapath reset stops the
+writer at once, though, and can leave the rest of a published bucket
+unwritten, with the samples of kick turn T-1 still in the buffer (release
+1.4 played them). The DAC lane therefore checks every sample, not only the
+first of a bucket.
 
-The published-bucket count P is a 9-bit count, ``P = 16 (T+1) + n`` modulo
-512, where n is the number of published buckets of kick turn T+1. It
-crosses to the DAC lane in Gray code. Bucket j of the DAC lane's turn tau is
-covered when ``(P - (16 tau + j)) mod 512`` lies in 1..255. The DAC lane also
-takes the turn field B = P[8:4] that it sees when the kick-valid flag rises,
-and a turn tau with ``(tau - B) mod 32`` above 15 counts as an invalid
-buffer. Without this, the reload of P at a relock would cover kick turn R,
-whose buffer still holds samples from before the relock.
+The written-sample count P is a 13-bit count, ``P = 256 (T+1) + n`` modulo
+8192, where n is the number of samples of kick turn T+1 written. It crosses
+to the DAC lane in Gray code. Sample k of the DAC lane's turn tau is written
+when ``(P - (256 tau + k)) mod 8192`` lies in 1..4095, and a bucket is
+covered when its first sample is written. The DAC lane also takes the turn
+field B = P[12:8] that it sees when the kick-valid flag rises, and a turn
+tau with ``(tau - B) mod 32`` above 15 counts as an invalid buffer. Without
+this, the reload of P at a relock would cover kick turn R, whose buffer
+still holds samples from before the relock.
+
+The count steps once a core cycle while the writer runs, so each step must
+reach the DAC lane's synchronizer before the next one, within one core period
+(7.27 ns), as for the FIFO pointers. A sample read in the DAC cycle right
+after its bucket was covered has gained T_DCO - T_CORE on the writer for
+each sample since (2.7 ns at 100 MHz), so the spread of the count bus's
+delays must stay below that for sample 1 to be seen as written in that
+case. Where it is not seen, the sample and the rest of its bucket go out as
+zeros and count as an underrun, so this costs kicks, never a stale
+sample.
 
 At each relock, and after any reset of the core datapath or the DAC lane,
 the kick buffer is invalidated: the core clears the kick-valid flag and
 waits for its acknowledgement from the DAC lane. After a relock it then
-loads P with ``16 (R+1)``. After a DAC lane reset alone P keeps counting,
+loads P with ``256 (R+1)``. After a DAC lane reset alone P keeps counting,
 since it still matches the turns written. The core sets the flag again two
 core cycles later if it is locked, and otherwise only at the next relock.
 Without the flag every bucket counts as not covered.
 
 A lock loss does not clear the flag at once, because the kick turns
-published before it are still due and must play out. P then stands still,
+published before it are still due and must play out (unless ADC A's
+counters have moved, as below). P then stands still,
 and about 16 turns later its turn field would cover the DAC lane's turns
 again, so the core clears the flag 2047 core cycles after a lock loss unless
 a relock comes first, and sets it again only at the next relock. The last
@@ -686,8 +702,22 @@ tau is launched at the edge whose count is ``256 tau + S + k`` with
 ``S = TURN_OFFSET - 1 + D``. The DAC lane starts its read pipeline early by
 its own depth. For each bucket it checks coverage before its first sample is
 read. A bucket that is not covered, or whose kick buffer is invalid, is sent
-as 16 zero samples and counts once in the underrun counter. A zero kick is
+as 16 zero samples and counts once in the underrun counter. Each later
+sample is checked as it is read, and a sample not yet written is sent as
+zero with the rest of its bucket, which then counts once. A zero kick is
 code 0 on the pins.
+
+When ADC A's counters move at a counter reload, the read position follows
+them at the next edge, back as well as forward. The kicks around the moved
+position were either launched before the pause or belong to another kick
+turn than the beam's, so from the first sample at the moved position the
+DAC lane sends zeros, counting one underrun for the bucket it lands in and
+one for each bucket it starts after that, until it has seen the kick-valid
+flag low. The core drops the flag at the relock, or 2047 core cycles after
+the lock loss, and the kicks come back with the relock's first kick turn.
+The samples already in the read pipeline at the move still go out from the
+old position. For example, at 100 MHz a pause of ADC A of 200 periods
+slips its count by 200, which the lane takes as 56 samples back.
 
 The DAC offset is set in core cycles (``DAC_OFFSET``), because the
 pickup-to-kicker budget is a time. At every turn start the core measures the
