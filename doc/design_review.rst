@@ -329,17 +329,69 @@ so that they are not lost. The status column says which have a fix.
        10 at 64 MHz, event 20 (ADC B paused 512 periods, the core reset 8
        samples in), kick turn 30 sent kick turn 28's sample 15. A bucket is
        published when its first sample is written.
-     - Open. Found by a run with a seed that no sign-off entry uses (run
-       73); not traced further and not fixed.
+     - Fixed in release 1.5. Traced: a core datapath reset stops the writer
+       at once, the published count keeps the bucket, and the DAC lane
+       checked coverage only at a bucket's first sample. Only bucket 0
+       showed it, since only there does the DAC read a bucket while the
+       writer is in it. The count now counts written samples and the DAC
+       lane checks each one. ``core_reset_sweep`` fails on release 1.4's RTL
+       at reset offsets 57 to 64 (100 MHz) and 53 to 65 (64 MHz), and
+       ``lane_random`` seed 10 at 64 MHz fails as before (run 81); both
+       pass on release 1.5 (run 82).
    * - W17
      - The bench's random run plans the kick turn still playing as zero when
        a pause moves ADC A's count back across a turn start (``lane_random``
        seed 22, event 16: ADC A paused 128 periods with ``TURN_OFFSET`` 0,
        slip -128), and then fails on that turn's samples.
-     - Open, in the bench: planning that turn as sample-or-zero broke two
-       ``lane_events`` events (run 73). Where ``lane_random`` cannot see the
-       DAC's move after an ADC A pause (1 to 4 pauses a seed), it prints so
-       and checks the move only through the kicks after the relock.
+     - Fixed in release 1.5, in the bench and in the RTL (N4). The bench
+       judges the samples sent before a pause by the plan and start
+       position that stood then. With that, seed 22 fails on release 1.4's
+       RTL on the real fault, the rest of kick turn 512 played a turn late
+       after the move back (run 81), and passes on release 1.5 (run 82). The
+       random and event runs judge every move with non-zero kicks, and
+       repeat a pause alone where the kicks around it were zero.
+   * - W18
+     - The control mutant that holds ``falling`` at 1 in ``adc_lane.sv``
+       survives every bench entry, with the DCO jitter too. Every reload
+       in the runs takes the fast rule, and the slow rule fired 0 times in
+       a probe. The mutant differs only when a lane stands two or more
+       samples ahead without a jump and reads one sample late in that
+       window, and the bench keeps its DCO offset on one side during an
+       event, since it could not follow the slow rule's moves otherwise.
+     - Open. A run that creeps a lane ahead while the offset crosses zero
+       would be needed.
+   * - W19
+     - The kit's recommended rule Pad.d1R marks the drawn Activ of the
+       kit's I/O cells and pad fillers 8.14 um (83 markers) and 10.97 um
+       (34) from the bond pad openings, against 11.2 um. Both cells are the
+       kit's, placed by the pad ring that release 1.2's floorplan fixes.
+       Sign-off does not count them (inside the kit's black boxes).
+     - Open. Clearing them would move the bond pads about 3.1 um outward,
+       which the held floorplan does not allow. Our fill keeps 11.2 um.
+   * - W20
+     - The reset sweep cannot show a partly written bucket 15: at these
+       settings the writer ends it long before the DAC reads it, so the
+       DAC shows it exact or wholly zero.
+     - Open. The sweep shows no stale sample there; a cut bucket 15 is
+       judged only through the RTL's per-sample rule, which bucket 0's
+       runs exercise.
+   * - W21
+     - The per-sample check of the written count sees sample 1 of a bucket
+       late if the count bus's delays spread by more than T_DCO - T_CORE
+       (2.7 ns at 100 MHz) while its first sample was seen in the last
+       cycle. It then sends zeros and counts an underrun, never a stale
+       sample. The locked bound is 7.0 ns, so the margin rests on the
+       layout.
+     - Open. The bus's data paths take 0.72 to 0.89 ns at the slow corner
+       on release 1.5's first layout, well inside; no check holds it.
+   * - W22
+     - The bench's simulation time grew from 84 s to 262 s with the reset
+       sweep, mostly in the 64 MHz bucket 15 window, so sign-off's gate
+       simulation and mutants take longer.
+     - Open. CI took 20 minutes 48 seconds alone (run 90), 48 seconds over
+       its aim, and sign-off's gate simulation ended 89 minutes into run
+       86. Each reset waits out the 16 turns of zero kicks after its relock,
+       so that the next one judges non-zero kicks.
 
 Release 1.2 plan
 ================
@@ -668,3 +720,77 @@ The lane recovery respin of release 1.4 was reviewed once before its RTL.
      - ``lane_events`` follows ``lane_stop,late_pilot`` at both rates and
        ``lane_random`` follows ``dco_slip``.
      - sign-off's bench (run 74)
+
+Release 1.5 plan
+================
+
+The release 1.5 plan (the kit's whole rule deck, and the stale bucket) was
+reviewed once before its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - N1
+     - With the kit's extra rules, DRC was expected to take hours, so two
+       DRC runs and a record run would not fit a session.
+     - serious
+     - The first DRC run on release 1.4's GDS ran in the background while
+       the RTL and bench work went on. It took 36 minutes (2141 s), since
+       sign-off runs the extra decks side by side, and failed on GFil.j
+       alone. ``patience`` is 3.
+     - run 79; each DRC run's time is in the release 1.5 record
+   * - N2
+     - A crossing delay model inside the design cannot run in sign-off's
+       bench or on its netlists.
+     - serious
+     - The bench drives the two DCOs with a phase offset of 0.15 to
+       0.35 ns and 30 ps of edge jitter from the printed seed, one on even
+       and one on odd picoseconds, so no two edges coincide and each lane
+       reads the other's count a sample late at 700 to 2,100 places a
+       run. The bench predicts each lane's one-sample slip from it.
+     - ``lane_events``, ``lane_random`` and ``ramp`` in sign-off's entries
+       at both rates (run 82). The ``falling`` mutant survives: every
+       reload in these runs takes the fast rule, and the bench keeps a lane
+       from standing two samples ahead without a jump, the one case where
+       the mutant differs (W18).
+   * - N3
+     - With the kit's runner gone, nothing judges off-grid shapes.
+     - serious
+     - The GDS stage ends with a grid check of every vertex, label and
+       placement outside the kit's cells. The 2,312 off-grid Metal1 pin
+       markers lie in the kit's single-port SRAM (1,024 each) and output
+       pad cells (12 each), which give the same markers alone. No step of
+       ours writes them.
+     - ``make gds-grid-bad`` fails on one box 2 nm off the grid; the kit's
+       grid table on the final GDS (release 1.5 record)
+   * - N4
+     - A move of ADC A's position back replays launched buckets a turn
+       late.
+     - serious
+     - Release 1.4 held its read position through a move back and then
+       played the rest of the interrupted kick turn a turn late; after a
+       move forward it played at the moved position. The DAC's read
+       position now follows the move either way, and the DAC sends zeros,
+       counted as underruns, until the relock.
+     - 16 new ``lane_events`` moves forward, back and across a turn start
+       at two ``TURN_OFFSET`` values, and ``lane_random``; they fail on
+       release 1.4's RTL and pass on 1.5 (runs 81, 82)
+   * - N5
+     - End caps on the old Activ squares break GatPoly fill spacing, and
+       fill clear of Activ misses its density.
+     - minor
+     - Each tile holds a 4.6 um square (3.0 and 2.0 um in the strips) with
+       one bar 0.2 um past it at both ends, on a pitch 1.2 um longer than
+       the square along the bar. Activ 36.29% and GatPoly 16.29% globally,
+       every window within the kit's limits. Activ fill keeps 11.2 um from
+       the bond pads.
+     - sign-off's DRC with the density and extra rules on the final GDS
+       (release 1.5 record); the fill alone gave GFil.j 20,370 before and
+       none after
+

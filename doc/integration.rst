@@ -265,10 +265,17 @@ synchronizer, the status lane's local-response select and a lane scheduler
 rank that needs five clients at once. No port shows what they change; no
 test covers them.
 
-Sign-off runs without the kit's extra DRC rules, since the design has over
-10,000 cells. They ran once on release 1.4's GDS, in a run of their own
-(``make drc-extra``, run 78), with the result that the release record
-gives.
+Sign-off's DRC judges the kit's main, extra and density rules on every
+full sign-off run. The Activ and GatPoly fill holds one GatPoly bar across
+each Activ square with its end caps, and gives 36.3% Activ and 16.3%
+GatPoly over the die, against the kit's minima of 35% and 15% (run record
+"Activ and GatPoly fill, 5 nm grid"). Sign-off's deck leaves the kit's grid
+table out, so the GDS stage holds every shape outside the kit's cells to
+the 5 nm grid itself. The kit's own single-port SRAM and output pad cells
+hold 2,312 Metal1 pin vertices off that grid, which the kit's grid table
+reports on those cells alone as well. The kit's recommended Pad.d1R marks
+the kit's I/O cells' own Activ 8.14 um and 10.97 um from the bond pad
+openings (design review W19). Sign-off does not count it.
 
 Generated tables
 ================

@@ -635,7 +635,7 @@ Readback
      - ``DAC_UNDERRUNS``
      - [15:0]
      - ADCA_DCO
-     - buckets sent as zero because they were not covered
+     - buckets sent wholly or partly as zero because they were not covered
    * - 0x0144
      - ``ADCA_TURN``
      - [15:0]
