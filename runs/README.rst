@@ -801,3 +801,123 @@ the run was made from.
      - 23,381 markers
      - DRC only
      - release_1_4.rst
+   * - 79
+     - c18ca7c
+     - sign-off's DRC with the kit's extra rules (new locked limits) on release 1.4's GDS, 36 minutes; GFil.j broken
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,370 markers (GFil.j)
+     - DRC only
+     - release_1_5.rst
+   * - 80
+     - 84e3337's RTL, release 1.4's bench
+     - release 1.4's bench on the first release 1.5 RTL; 15 of 18, the DAC's old move rule failing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_5.rst
+   * - 81
+     - 84c329a's bench, release 1.4's RTL
+     - the new bench on release 1.4's RTL; entries 2, 8, 10, 11 and 12 fail (W16, W17, N4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_5.rst
+   * - 82
+     - 84e3337
+     - sign-off's bench on release 1.5's RTL; 18 of 18, 262 s of simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only
+     - release_1_5.rst
+   * - 83
+     - 84e3337
+     - first release 1.5 layout, then the fix stage at a 0.25 ns setup margin; sign-off's slack, clocks, crossings and equivalence
+     - +0.221
+     - 0
+     - +0.077
+     - 3 tracks on 3 edges, resolved
+     - 0
+     - 57,101 cells
+     - release_1_5.rst
+   * - 84
+     - 909d1e5
+     - the rebuilt fill and the grid check on release 1.4's DEF, with the kit's decks outside the repository and sign-off's LVS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no fill marker; 2,312 metal1_pin_Offgrid in the kit's cells
+     - LVS 26 of 26
+     - gds_fill.rst
+   * - 85
+     - 84e3337
+     - sign-off's bench, coverage, mutants and gate simulation; stopped in the gate simulation to leave the machine to run 86
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 12 of 12 entries
+     - release_1_5.rst
+   * - 86
+     - 84e3337
+     - release run from a clean checkout, make signoff with --record; SIGNOFF OPEN, 27 passed, routing tool row open; extra rules judged
+     - +0.221
+     - 0
+     - +0.077
+     - none after repair
+     - 0 (main, extra and density rules)
+     - 57,101 cells
+     - release_1_5.rst
+   * - 87
+     - 84e3337
+     - the kit's grid table on run 86's GDS, outside the repository
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,312 metal1_pin_Offgrid, all in the kit's cells
+     - DRC grid table only
+     - release_1_5.rst
+   * - 88
+     - 84e3337
+     - hand-off views from run 86's final database (make handoff); 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view read back
+     - release_1_5.rst
+   * - 89
+     - 84e3337
+     - CI on a clean clone with an empty HOME, beside run 86
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 6 steps passed in 25 minutes 57 seconds
+     - release_1_5.rst
+   * - 90
+     - 84e3337
+     - CI on a clean clone with an empty HOME, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 6 steps passed in 20 minutes 48 seconds, over the 20-minute aim
+     - release_1_5.rst
