@@ -813,7 +813,7 @@ to the launch of bunch 0's first kick sample at the DAC pins. It must stay
 within 64 core cycles at every sampling rate from 64 to 100 MHz. With
 ``DAC_OFFSET`` at 64 the DAC launches bunch 0 at most 64 core cycles after
 that capture, so the design is on time when bucket 0 is published early
-enough for the published count to cross and the first sample to be read.
+enough for the written count to cross and the first sample to be read.
 Otherwise bucket 0 goes out as a zero kick and counts as an underrun.
 
 .. list-table:: Latency budget in core cycles (estimate, before layout)
@@ -846,7 +846,7 @@ Otherwise bucket 0 goes out as a zero kick and counts as an underrun.
    * - Bunch 0 inverse transform, shape and first write
      - 4
      - 4
-   * - Published count crossing, registered read, DAC flop (5 DCO cycles)
+   * - Written count crossing, registered read, DAC flop (5 DCO cycles)
      - 7
      - 11
    * - Total

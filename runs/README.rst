@@ -921,3 +921,13 @@ the run was made from.
      - n/a
      - 6 of 6 steps passed in 20 minutes 48 seconds, over the 20-minute aim
      - release_1_5.rst
+   * - 91
+     - 84e3337
+     - sign-off with the release bars in run 86's checkout; SIGNOFF FAIL on the routing row alone, 28 passed, record 19 of 19
+     - +0.221
+     - 0
+     - +0.077
+     - n/a
+     - 0 (main and density rules; extra rules left out above 10,000 cells)
+     - 57,101 cells
+     - release_1_5.rst

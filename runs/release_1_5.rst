@@ -366,3 +366,33 @@ mutants' time (design review W22)::
   equiv-placed passed in 20 s
   ci-early passed in 42 s
   6 passed, 0 failed
+
+Run 91: the release bars
+========================
+
+``signoff run signoff/cbfb_chip.toml --release -j 15`` in run 86's
+checkout, with run 86's ``runs/signoff.csv``, in a folder of its own, 53
+minutes::
+
+  PASS  drc          3 of 3 items passed, 1277 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  FAIL  routing      5 of 6 items passed, 1611 s
+  PASS  gatesim      24 of 24 items passed, 3162 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL cbfb_chip (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars fail on the routing row alone, as in release 1.4. They
+leave the kit's extra rules out above 10,000 cells, so run 86 is the run
+that judged them.
+
+What failed or went unchecked
+=============================
+
+- The routing check's ``top_layer`` (``tool:`` row, unchanged).
+- CI took 20 minutes 48 seconds alone, over its 20-minute aim (W22).
+- The ``falling`` mutant survives (W18); a partly written bucket 15 is not
+  seen at the pins (W20); the count bus's spread has no check (W21).
+- Pad.d1R at the kit's I/O cells (W19), which sign-off does not count.
+- The extra rules ran on the final GDS only within sign-off (run 86); the
+  kit's own runner did not run them again.
+

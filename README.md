@@ -11,59 +11,99 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout of release 1.4](runs/routed_1_4.png)
+![Routed layout of release 1.5](runs/routed_1_5.png)
 
-The picture is the final layout of release 1.4 (run 74 of
+The picture is the final layout of release 1.5 (run 86 of
 [runs/](runs/README.rst), `make routed-picture`): a 2465 um square die with
 its pad ring, the six SRAMs in the core, the process monitor keep-out in the
 north-east corner and 42 spare clusters over the core, all unused.
 
 ## Status
 
-No release is signed off. Release 1.4 (commit c18ca7c) is a respin of every
-layer on release 1.2's floorplan. From a clean checkout, `make signoff`
-gave SIGNOFF OPEN (run 74): 27 groups passed, every goal among them, and
-the only open item is the routing check's `top_layer`, listed in
-`tb/pending` with a reason that starts with `tool:`, since it is a fault of
-the sign-off command and not of the design (see Open items). The project's
-own checks (reset, scan flush, flat timing, floorplan) passed on the final
-layout, with their bad cases failing. The run with the release bars (run 75) failed on that row alone. `make handoff` built and
-read back every view from the final database (run 76: 0 failed).
+No release is signed off. Release 1.5 (commit 84e3337) is a respin of
+every layer on release 1.2's floorplan, signed off with the kit's whole rule
+deck. From a clean checkout, `make signoff` gave SIGNOFF OPEN (run 86): 27
+groups passed, DRC with the kit's main, extra and density rules and every
+goal among them, and the only open item is the routing check's
+`top_layer`, listed in `tb/pending` with a reason that starts with `tool:`,
+since it is a fault of the sign-off command and not of the design (see Open
+items). The project's own checks (reset, scan flush, flat timing, floorplan,
+and the GDS stage's grid check) passed on the final layout, with their bad
+cases failing. The run with the release bars (run 91) failed on that row alone, with the
+record's 19 figures matched.
+`make handoff` built and read back every view from the final database (run
+88: 0 failed).
 
-Releases 1.0 to 1.3 gave SIGNOFF OPEN on the same item (runs 24, 39, 51 and
-62).
+Releases 1.0 to 1.4 gave SIGNOFF OPEN on the same item (runs 24, 39, 51, 62
+and 74).
 
 ## Targets and results
 
-Every figure is from run 74 (commit c18ca7c), at the slow corner unless the
+Every figure is from run 86 (commit 84e3337), at the slow corner unless the
 row says otherwise.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
-| Update cycles per turn at 100 MHz sampling | at most 352 | 237 | sign-off bench |
+| Update cycles per turn at 100 MHz sampling | at most 352 | 237 (254 at most in the 64 MHz reset sweep) | sign-off bench |
 | Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 63 to 64; 63.93 during the bench's ramp | sign-off bench |
-| Relock after a one-lane event | locked within 3 turns of the later DCO, one relock, at most one reload a lane, kicks exact from the relock on | 0.03 to 1.09 turns in 84 events at 100 and 64 MHz and 24 random ones; one relock and at most one reload each | sign-off bench, runs `lane_events`, `lane_random` |
-| No reload on a locked ramp from 100 to 64 MHz | no reload, no relock | both reload counters 0, `RELOCKS` unchanged | sign-off bench, run `ramp` |
-| Setup, every mode and corner | no negative slack | +0.190 ns (func, slow), TNS 0 | sign-off |
-| Hold, every mode and corner | no negative slack | +0.091 ns (shift, fast; +0.037 ns in release 1.2); +0.112 ns in func (fast) | sign-off |
-| Port skew of the source clocks' port registers | within 0.6 ns | 0.497 ns worst | sign-off |
-| ADC lane spread per transition | within 0.6 ns | 0.006 ns (ADC A), 0.031 ns (ADC B) | own flat timing check |
-| Output skew at the pads | within 0.8 ns | DAC clock 0.453 ns after its data, status data at most 0.435 ns after its clock | own flat timing check |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.589 ns and 0.409 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
-| Static IR drop per rail | within 3% | 0.49% | sign-off |
-| Core power of the workload | goal at most 48.0 mW | 37.28 mW (typical corner; 36.88 mW in release 1.3) | sign-off goal |
-| Power of the workload | reported | 66.51 mW (typical corner), of which 29.23 mW in the pads | sign-off |
+| Relock after a one-lane event | locked within 3 turns of the later DCO, one relock, at most one reload a lane, kicks exact from the relock on | 0.00 to 1.75 turns in 84 events and 64 ADC A moves at 100 and 64 MHz and 48 random events; one relock and at most one reload each, with the DCOs' phase offset and jitter | sign-off bench, runs `lane_events`, `lane_random` |
+| No stale DAC sample after a core datapath reset or an ADC A move | exact or zero, zeros counted as underruns | 654 resets over the kick writer's turn at both rates, every move forward and back | sign-off bench, runs `core_reset_sweep`, `lane_events`, `lane_random` |
+| No reload on a locked ramp from 100 to 64 MHz | no reload, no relock | both reload counters 0, `RELOCKS` unchanged, with the DCOs' jitter | sign-off bench, run `ramp` |
+| Setup, every mode and corner | no negative slack | +0.221 ns (func, slow; +0.190 ns in release 1.4), TNS 0 | sign-off |
+| Hold, every mode and corner | no negative slack | +0.077 ns (shift, fast; +0.091 ns in release 1.4); +0.091 ns in func (fast) | sign-off |
+| Port skew of the source clocks' port registers | within 0.6 ns | 0.480 ns worst (CORE in shift), 0.400 ns ADC A, 0.312 ns ADC B | sign-off |
+| ADC lane spread per transition | within 0.6 ns | 0.013 ns (ADC A), 0.021 ns (ADC B) | own flat timing check |
+| Output skew at the pads | within 0.8 ns | DAC clock 0.477 ns after its data, status data at most 0.434 ns after its clock | own flat timing check |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.311 ns and 0.515 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
+| Static IR drop per rail | within 3% | 0.52% | sign-off |
+| Core power of the workload | goal at most 48.0 mW | 37.94 mW (typical corner; 37.28 mW in release 1.4) | sign-off goal |
+| Power of the workload | reported | 67.18 mW (typical corner), of which 29.24 mW in the pads | sign-off |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.7% of branches | sign-off |
 | Mutants caught | 26 of 30 | 26 of 30, 16 of 20 in control | sign-off |
-| Cells | planned 31,000, ceiling 62,000 | 55,395 cells after synthesis, 52,419 logic cells, 9,027 registers | sign-off |
-| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.1% at the start by the floorplan script, 52.1% by the floorplan check; 59.3% after routing | own floorplan check |
+| Cells | planned 31,000, ceiling 62,000 | 57,101 cells after synthesis, 53,907 logic cells, 9,045 registers | sign-off |
+| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.7% at the start by the floorplan script, 52.6% by the floorplan check; 60.1% after routing | own floorplan check |
 | Die area | at most 6,250,000 um2 | 6,076,225 um2 (2465 um square, held from release 1.2) | sign-off goal |
-| DRC, LVS | clean | clean; the kit's extra rules, which sign-off leaves out above 10,000 cells, ran once and break five rules (run 78, see Open items) | sign-off, `make drc-extra` |
+| DRC | clean, with the kit's main, extra and density rules | clean | sign-off |
+| Shapes on the 5 nm grid | every shape that the GDS stage writes | every one; the kit's grid table finds 2,312 Metal1 pin vertices inside the kit's own cells (run 87) | own grid check, which stands in for the kit's grid table |
+| LVS | clean | clean, 26 of 26 | sign-off |
+| Density, every layer | the kit's global and windowed limits | Activ 36.3%, GatPoly 16.3%, every window within limits | sign-off DRC |
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 74. The records of every run are in [runs/](runs/README.rst), and
-[runs/release_1_4.rst](runs/release_1_4.rst) compares release 1.4 with
-release 1.3 figure by figure.
+run 86. The records of every run are in [runs/](runs/README.rst), and
+[runs/release_1_5.rst](runs/release_1_5.rst) compares release 1.5 with
+release 1.4 figure by figure.
+
+## Release 1.5
+
+Release 1.5 is commit **84e3337**. It brings the kit's whole rule deck
+into sign-off, fixes two ways in which the DAC could play stale samples, and
+lays the chip out again on release 1.2's floorplan. Its record is
+[runs/release_1_5.rst](runs/release_1_5.rst).
+
+- Sign-off's DRC judges the kit's main, extra and density rules on every
+  full run. On release 1.4's GDS it failed on GFil.j alone (20,370 markers
+  in our GatPoly fill, run 79), in 36 minutes.
+- The fill is rebuilt: each GatPoly fill bar crosses one Activ fill square
+  with its end caps, on a pitch that keeps the bars 0.8 um apart, or stands
+  clear of Activ, and Activ fill keeps 11.2 um from the bond pads. Activ
+  holds 36.3% and GatPoly 16.3% of the die
+  ([runs/gds_fill.rst](runs/gds_fill.rst)).
+- The GDS stage ends with a grid check of every shape it writes, which
+  stands in for the kit's grid table that sign-off leaves out.
+- A core datapath reset inside a bucket no longer lets the DAC play the
+  rest of it from the turn two back (design review W16). The count that
+  crosses to the DAC lane counts written samples, and the DAC lane checks
+  each sample as it reads it. A bucket is still covered at its first
+  sample, so the kick latency stays at 63 to 64 core cycles.
+- After an ADC A pause that moves its count either way, the DAC sends
+  zeros, counted as underruns, from the moved position until the relock,
+  and never a sample that it sent before the pause or one of another kick
+  turn (N4, W17).
+- The bench gains `core_reset_sweep` (654 resets over the kick writer's
+  turn at both rates), ADC A moves forward, back and across a turn start in
+  `lane_events`, the DAC's judgement after every move, and DCOs with a
+  seeded phase offset and edge jitter. The new runs fail on release 1.4's
+  RTL (run 81) and pass on release 1.5's RTL and both netlists (run 86).
 
 ## Release 1.4
 
@@ -185,7 +225,7 @@ alone, setup +0.102 ns, hold +0.114 ns, CORE insertion 2.46 ns and skew
 0.34 ns, 95.6 mW), run 25 the hand-off views, and run 26 the sign-off run
 with the release bars (see [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-## Rebuilding releases 1.0 to 1.3
+## Rebuilding releases 1.0 to 1.5
 
 Each release is rebuilt from its own release commit in a clean checkout with
 an empty `build/`. This is not part of CI.
@@ -197,6 +237,7 @@ an empty `build/`. This is not part of CI.
 | 1.2 | a08f655 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 51 and 54 |
 | 1.3 | 30aac1d | `make signoff SIGNOFF_FLAGS=--record`, which builds release 1.2 and then the metal-only ECO on it, then `make eco2-handoff` | runs 62 and 65 |
 | 1.4 | c18ca7c | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and `make drc-extra` | runs 74, 76 and 78 |
+| 1.5 | 84e3337 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 86 and 88 |
 
 ## Documents
 
@@ -221,13 +262,16 @@ result. Build results go under `build/`.
 | `make checks` | the reset, scan flush and flat timing checks |
 | `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the final database (GDS, LEF abstract, Liberty models at the three corners, each in a session of its own, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
 | `make signoff` | synthesis to the final GDS, then the sign-off command and the project's own checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make drc-extra` | the kit's extra DRC rules on the final GDS, in `build/cbfb_chip/drc_extra`, with the markers counted by rule (over two hours on one core) |
-| `make routed-picture` | the picture of the final layout (`runs/routed_1_4.png`) |
+| `make gds-grid-bad` | the GDS stage's grid check on a copy of the final GDS with one Metal1 fill box 2 nm off the 5 nm grid, which it must reject |
+| `make routed-picture` | the picture of the final layout (`runs/routed_1_5.png`) |
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
-clone, beside other runs, it took 13 minutes 18 seconds (run 77), bounded by
-the function lane's bench build and mutants.
+clone with an empty home and the machine to itself, it took 20 minutes 48
+seconds (run 90), 48 seconds over the 20 minutes aimed at. The function
+lane's bench, coverage and mutants take 1,245 s of it, since the reset
+sweep brought the bench's simulation time from 84 s to 262 s (design review
+W22).
 
 ## Open items
 
@@ -237,28 +281,31 @@ its bond pad as signal wires on TopMetal2, because it takes the port pin
 that the pad placement draws on TopMetal2 over the bond pad for a wire (run
 50 showed that it names that pin and not the bond pad cell's), while the
 router lays no wire above TopMetal1. It was tried again with sign-off 1.6d
-(runs 20, 24, 35, 47, 59, 62 and 74) and still fails. The floorplan check
+(runs 20, 24, 35, 47, 59, 62, 74 and 86) and still fails. The floorplan check
 stands in for it, holding the router's signal layers to Metal1 to TopMetal1.
 
-The kit's extra DRC rules, run once on release 1.4's GDS (run 78), break
-five rules: GFil.j (20,370 markers, our own GatPoly fill over the Activ fill,
-not fixed), M2.c1 (6, inside the kit's SRAM decoder), the recommended rules
-Pad.d1R (117) and Pad.kR (576, inside the kit's bond pad), and the main
-table's metal1_pin_Offgrid (2,312 Metal1 pin shapes), which sign-off's DRC
-does not judge. They stay listed with their markers in
-[runs/release_1_4.rst](runs/release_1_4.rst).
+Sign-off's DRC leaves the kit's grid table out, so the GDS stage's own
+grid check (`flow/gds_grid.py`) stands in for it: every shape, label and
+placement outside the kit's cells must lie on the 5 nm grid, or the stage
+stops with the layer and place of the first one off it and deletes the GDS.
+The kit's grid table finds 2,312 Metal1 pin vertices off the grid inside
+the kit's single-port SRAM and output pad cells, the same markers as on
+those cells alone ([runs/gds_fill.rst](runs/gds_fill.rst)).
+
+The kit's recommended rule Pad.d1R marks the kit's I/O cells' own Activ
+8.14 um (83 markers) and 10.97 um (34) from the bond pad openings, against
+11.2 um. Both cells are the kit's and sign-off does not count them, but
+they stand where release 1.2's held pad ring places them, and clearing them
+would move the bond pads about 3.1 um outward (design review W19). M2.c1 (6
+markers in the kit's two-port SRAM row decoder) and Pad.kR (576 in the
+kit's bond pad) lie inside the kit's cells, which sign-off does not look
+into.
 
 Function items that are listed and not fixed (design review):
 
 - W13's second half: in the first 16 turns after a relock, a late next-turn
   pair enables an older FIR tap one turn late. No kick changes, since that
   tap multiplies the relock turn's all-zero history slot (L5).
-- W16: a core datapath reset while the kick writer is in bucket 0 lets the
-  DAC play the rest of that bucket from an older kick turn; found by
-  `lane_random` with a seed that no sign-off entry uses.
-- W17: the random run plans the kick turn still playing as zero when a
-  pause moves ADC A's count back across a turn start, and fails there with
-  one seed; a gap in the bench.
 - While one ADC lane is away, the other lane's FIFO still drops words, as
   the interface's Lane enables section bounds them (W11).
 - A pause from sample k-3 to k makes kick turn N late and not exact (zeros
@@ -268,11 +315,17 @@ Function items that are listed and not fixed (design review):
   Counter reload).
 - Overlapping pauses of both DCOs leave the numbering behind the beam by
   the overlap; `TURN_OFFSET` must be written again.
-- Four mutants survive over all modules, release 1.3's four, with the bar
-  met, and in control logic a new one in the reload's slow rule
-  (`falling` stuck at 1), which no zero-delay run separates (run 74).
-- `lane_random` does not judge the DAC's move where the kicks around it are
-  zero; it prints so.
+- The control mutant that holds `falling` at 1 in the reload's slow rule
+  survives the bench with the DCO jitter too, since every reload of the
+  runs takes the fast rule (W18).
+- The reset sweep cannot show a partly written bucket 15, which the writer
+  ends long before the DAC reads it (W20).
+- The per-sample check of the written count rests on the count bus's delay
+  spread staying under T_DCO - T_CORE (2.7 ns at 100 MHz); beyond it a
+  sample goes out as zero and counts as an underrun, never stale (W21).
+- The bench's simulation time grew from 84 s to 262 s with the reset sweep,
+  so CI takes 20 minutes 48 seconds alone (run 90), over the 20 minutes
+  aimed at, and sign-off's gate simulation about 89 minutes (W22).
 
 The chain tracing of the floorplan check runs on the placed layout too, and
 the scan flush of the final netlist covers the chains.
