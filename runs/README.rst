@@ -931,3 +931,13 @@ the run was made from.
      - 0 (main and density rules; extra rules left out above 10,000 cells)
      - 57,101 cells
      - release_1_5.rst
+   * - 92
+     - a7a5566
+     - CI on a clean clone with an empty HOME, alone, on the commit that records release 1.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 6 steps passed in 22 minutes 4 seconds, over the 20-minute aim
+     - release_1_5.rst

@@ -385,11 +385,19 @@ The release bars fail on the routing row alone, as in release 1.4. They
 leave the kit's extra rules out above 10,000 cells, so run 86 is the run
 that judged them.
 
+Run 92: CI on the recording commit
+==================================
+
+``.ci/run`` on a clean clone of commit a7a5566, whose code is release
+1.5's, with an empty home and the machine to itself: 6 of 6 steps passed in
+22 minutes 4 seconds, the function lane taking 1,321 s.
+
 What failed or went unchecked
 =============================
 
 - The routing check's ``top_layer`` (``tool:`` row, unchanged).
-- CI took 20 minutes 48 seconds alone, over its 20-minute aim (W22).
+- CI took 20 minutes 48 seconds and 22 minutes 4 seconds alone (runs 90
+  and 92), over its 20-minute aim (W22).
 - The ``falling`` mutant survives (W18); a partly written bucket 15 is not
   seen at the pins (W20); the count bus's spread has no check (W21).
 - Pad.d1R at the kit's I/O cells (W19), which sign-off does not count.

@@ -268,7 +268,8 @@ result. Build results go under `build/`.
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
 clone with an empty home and the machine to itself, it took 20 minutes 48
-seconds (run 90), 48 seconds over the 20 minutes aimed at. The function
+seconds (run 90), and 22 minutes 4 seconds on the commit that records
+release 1.5 (run 92), over the 20 minutes aimed at. The function
 lane's bench, coverage and mutants take 1,245 s of it, since the reset
 sweep brought the bench's simulation time from 84 s to 262 s (design review
 W22).
@@ -324,8 +325,8 @@ Function items that are listed and not fixed (design review):
   spread staying under T_DCO - T_CORE (2.7 ns at 100 MHz); beyond it a
   sample goes out as zero and counts as an underrun, never stale (W21).
 - The bench's simulation time grew from 84 s to 262 s with the reset sweep,
-  so CI takes 20 minutes 48 seconds alone (run 90), over the 20 minutes
-  aimed at, and sign-off's gate simulation about 89 minutes (W22).
+  so CI takes 21 to 22 minutes alone (runs 90 and 92), over the 20
+  minutes aimed at, and sign-off's gate simulation about 89 minutes (W22).
 
 The chain tracing of the floorplan check runs on the placed layout too, and
 the scan flush of the final netlist covers the chains.
