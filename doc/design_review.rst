@@ -185,9 +185,11 @@ so that they are not lost. The status column says which have a fix.
        a falling rate pushed the latency to 64.72 core cycles in the bench's
        ramp (figure ``bench_ramp_kick_latency_cycles``), which changes the
        rate far faster than a real ramp.
-     - Fixed. While the turns grow, the start position uses the expected
-       length ``2 L1 - L2``. The ``ramp`` run now measures every lined-up
-       turn and fails above 64 core cycles; it reads 63.93.
+     - Fixed. The start position uses the expected length ``L1 + max(0, L1 -
+       L2) + floor(L1 / 64) + 1`` (specification, Kick buffer and DAC lane).
+       The ``ramp`` run measures every lined-up turn and fails above 64 core
+       cycles, as do the runs at steady rates and on falling slopes that
+       start at several points of a turn.
    * - W3
      - A ``LANE_ENABLE`` write in mid-turn took effect one turn later than
        expected at 100 MHz in one bench probe.

@@ -155,9 +155,9 @@ The chip has two scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
 shifted on ``core_clk`` at 25 MHz. ``scan_mode`` high selects ``core_clk``
 at every clock mux and bypasses the reset synchronizers, so ``rst_n`` then
 drives every reset directly. ``scan_en`` high shifts the chains and disables
-the SRAMs, and low captures, both timed at 25 MHz. The flops take
-``scan_en`` through an AND gate with ``scan_mode``, so with ``scan_mode`` low
-they never shift. Lockup latches join a
+the SRAMs, and low captures, both timed at 25 MHz. The flops, the clock
+gates and the SRAMs take ``scan_en`` through an AND with ``scan_mode``, so
+with ``scan_mode`` low it has no effect. Lockup latches join a
 chain where it passes from one clock tree to the next. ``scan_out`` is 0
 while ``scan_mode`` is low. On the board, ``scan_mode``, ``scan_en`` and
 ``scan_in`` must be tied low, since functional timing assumes all of them

@@ -126,15 +126,8 @@ With ``scan_mode`` high every clock is taken from ``core_clk`` and every
 reset comes straight from ``rst_n``, and ``scan_out`` carries the end of each
 chain. With ``scan_mode`` low, ``scan_out`` is 0 in every cycle.
 
-``scan_en`` shifts the chains. If it is raised while ``scan_mode`` is low, the
-SRAMs take no access while it is high: no word is read or written. It also
-holds open the clock gates of the ``FIR_TAP``, ``GAIN`` and ``SHAPE`` tables,
-so that every entry takes the data of the last write packet on each core
-cycle. Other registers keep their values. After such an episode the tables
-must be written again and the core relocked (a core datapath reset), and the
-kicks are undefined until the history has refilled. A relock sweep that falls
-while ``scan_en`` is high leaves the model and pilot RAMs as they were, so
-``LMS_H`` and ``LMS_GAIN`` keep the values that they had before.
+``scan_en`` shifts the chains while ``scan_mode`` is high, and the SRAMs then
+take no access. While ``scan_mode`` is low, ``scan_en`` has no effect.
 
 Control lane
 ============
@@ -173,37 +166,48 @@ ignored.
 
 A soft reset packet resets the parts whose bits are set in data[3:0]: bit 0
 the core datapath, bit 1 the ADC A lane, bit 2 the ADC B lane and bit 3 the
-DAC lane. The address is ignored. The resets are asserted at the third
+DAC lane. The address is ignored. The resets are requested from the third
 rising edge of ``ctl_clk`` after the one that captures the low nibble of the
-check code byte, and they are requested for 64 ``ctl_clk`` cycles from there.
-Each part then leaves reset at the second rising edge of its own clock after
-the request ends (``core_clk`` for the core datapath, the lane's DCO for an
-ADC lane and ``adca_dco`` for the DAC lane). A soft reset packet that arrives
+check code byte, for 64 ``ctl_clk`` cycles. Each part enters reset at the
+second rising edge of its own clock after the request starts (the third,
+where the request meets an edge of that clock), and leaves reset at the
+third rising edge of its own clock after the request ends (``core_clk`` for
+the core datapath, the lane's DCO for an ADC lane and ``adca_dco`` for the
+DAC lane). A part whose clock is stopped enters reset once its clock runs
+again. A soft reset packet that arrives
 while one is held adds its bits and restarts the 64 cycles. Writes and reads
 are accepted during a soft reset (the register file is not reset by it).
 
-The ADC FIFOs are held in reset with the core datapath, and each leaves reset
-at the second rising edge of its lane's DCO after the core datapath has. A
+The ADC FIFOs are held in reset with the core datapath. Each enters reset at
+the second rising edge of its lane's DCO after the core datapath does (or
+the third, as above), and leaves reset at the third rising edge of its
+lane's DCO after the core datapath has. A
 lane writes each sample into its FIFO at the DCO rising edge after the one
 that captured it. A write that finds the FIFO held in reset, including the
 write at the edge at which the FIFO leaves reset, is dropped and counted in
 ``ADCA_GAPS`` or ``ADCB_GAPS``. A lane in its own reset captures nothing, and
-its first capture after that reset is at the next DCO rising edge. For
-example, a core datapath reset alone at 100 MHz sampling adds 130 to 132
-to each counter: 128 for the 64 ``ctl_clk`` cycles, up to two for the core's
-synchronizer and two for the FIFO's. The same rule holds after ``rst_n``, with
+its first capture after that reset is at the next DCO rising edge. An ADC
+lane reset alone counts no word, since the lane's FIFO takes writes again
+from the lane's release. For example, a core datapath reset alone at 100 MHz
+sampling adds 129 to 131 to each counter: 128 for the 64 ``ctl_clk`` cycles,
+one for the edge at which the FIFO leaves reset, and up to two more because
+the core and the FIFO each leave reset an edge later than they enter it.
+Where a request meets an edge and a synchronizer enters reset an edge late,
+the count can be one or two lower. The same rule holds after ``rst_n``, with
 the lane counting from the release of its own synchronizer.
 
-A core datapath reset stops the kick writer at once, at any core cycle, and
-the DAC stops playing kicks. The samples already written still go out, and
-every later one is zero: a bucket that goes out wholly or partly as zeros
-counts once in ``DAC_UNDERRUNS``, and no sample of an older kick turn is
+A core datapath reset stops the kick writer at any core cycle, and the DAC
+stops playing kicks. The buckets that the DAC lane has begun reading when it
+sees the kick-valid flag fall, three ``adca_dco`` rising edges after the
+reset, send their written samples, and every later bucket goes out as zeros
+and counts once in ``DAC_UNDERRUNS``. No sample of an older kick turn is
 sent. The kicks come back with the first kick turn after the relock that
 follows the reset, as after any relock.
 
 Requests cross to the core through a 4-word FIFO. A packet that finds the
-FIFO full is dropped and counts in ``CMD_ERRORS``. At the core's rate this
-happens only if more than four packets arrive during a core reset.
+FIFO full is dropped and counts in ``CMD_ERRORS``. The register file drains
+it during a core datapath reset too, so the control lane's packet rate never
+fills it.
 
 Status lane
 ===========
@@ -232,7 +236,9 @@ each field first.
 
 Only one read is outstanding at a time, because the status lane carries half
 the control lane's bit rate. A read is pending from the check code byte of
-its packet until the last nibble of its response has left. A read that
+its packet until the ``ctl_clk`` rising edge that launches the last nibble of
+its response; a read whose check code byte is captured at that edge is
+accepted. A read that
 arrives while another is pending is dropped and counts in ``READ_DROPS``.
 Writes and soft resets are never dropped for this reason. A read of a core
 register (below 0x0120, or 0x0140 and above) is answered within 300
@@ -351,6 +357,10 @@ its apply edge.
        start position of the specification's Kick buffer and DAC lane
        section)
      - every sample of the kick turn is code 0, and no underrun is counted
+
+A DAC lane reset leaves the enable as written: the lane takes it, with the
+start position, from the first copy that reaches it after its release, a few
+``adca_dco`` cycles later, and sends zeros until then.
 
 A write arrives on the ``ctl_clk`` rising edge that captures the low nibble
 of its check code byte. It then takes two ``ctl_clk`` cycles to the request
@@ -596,12 +606,12 @@ Readback
      - last measured turn length L in core cycles
    * - 0x010C
      - ``BUSY``
-     - [15:0] last turn, [31:16] most since reset
+     - [15:0] last turn, [31:16] most since rst_n
      - CORE
      - core cycles in a turn in which any lane was granted
    * - 0x0110
      - ``READY``
-     - [15:0] last turn, [31:16] most since reset
+     - [15:0] last turn, [31:16] most since rst_n
      - CORE
      - core cycles from the pop of the first pair of turn T+1 to the
        publication of bucket 0 of kick turn T+1

@@ -120,9 +120,20 @@ Resets
 own reset through a reset synchronizer two flops deep. The control lane can
 also reset, one at a time or together, the core datapath, the ADC A lane, the
 ADC B lane and the DAC lane (the soft reset packet of the interface). A soft
-reset is asserted at once in its domain and held for 64 CTL_CLK cycles
-(1.28 us), which is longer than every handshake it has to clear at the slowest
-DCO.
+reset is requested for 64 CTL_CLK cycles (1.28 us), which is longer than
+every handshake it has to clear at the slowest DCO. The domain's synchronizer
+catches the request at once in its first flop, asserts the reset at the
+second clock edge (the third, where the request meets an edge) and releases
+it at the third clock edge after the request ends. A request that arrives
+while the domain's clock is stopped takes effect when the clock runs again.
+
+The reset is asserted on the domain's clock because registers that only
+``rst_n`` clears read the logic that a soft reset clears: the register
+file's read engine waits on the model RAM, the gap counters on the FIFOs,
+P on the kick writer, ``DAC_UNDERRUNS`` on the DAC lane. A reset asserted
+between two clock edges changes their inputs at any moment, and the next
+edge could take some bits of such a register and not others, which would
+stand until ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +157,17 @@ DCO.
      - its sample and turn counters
      - 64 CTL_CLK cycles
    * - DAC lane
-     - kick buffer read side and DAC output register (zero kick)
+     - kick buffer read side, DAC output register (zero kick), and the
+       lane's copy of S and the enable, which it takes again from the core
      - the ADC A counters it reads, the underrun counter and the readback
        handshakes, which only ``rst_n`` resets
      - 64 CTL_CLK cycles
 
 A FIFO or the kick buffer is held in reset while either of its sides is: each
 side's reset is its own domain's reset ORed with the other side's reset,
-synchronized into it. It leaves reset only after both sides have. While a
+taken into its own domain by a synchronizer of the same kind, so that it is
+asserted at the side's second clock edge after the other side's and released
+at its third. It leaves reset only after both sides have. While a
 domain is in reset its port accepts nothing. Samples of a lane in reset are
 dropped, packets are ignored, and the DAC outputs a zero kick. A sample FIFO
 whose core side is in reset shows full to its lane, so the lane's gap counter
@@ -163,10 +177,10 @@ With ``scan_mode`` high the reset synchronizers are bypassed, so that
 ``rst_n`` drives every reset directly.
 
 The scan flops' enable is ``scan_en`` ANDed with ``scan_mode``, in one gate
-that the scan stitching adds, so the chains shift only in test mode. Raised
-with ``scan_mode`` low, ``scan_en`` alone disables the SRAMs and holds the
-table clock gates open, and every flop keeps its functional data
-(Malachite-CBFB interface, section Test pins).
+that the scan stitching adds, so the chains shift only in test mode. The
+clock gates and the SRAMs take the same AND in the core, so with
+``scan_mode`` low ``scan_en`` has no effect (Malachite-CBFB interface,
+section Test pins).
 
 Timebase and relock
 ===================
@@ -200,14 +214,20 @@ after losing lock, it discards words from each FIFO until the head of each
 holds a word with the turn-start bit set. It pops that pair (sample index 0)
 and then pops pairs in step without using them until the pair with sample
 index ``TURN_OFFSET``. There it is *locked*, and that pair is the first of the
-relock turn R, whose number is the turn field of its ADC A word. Lock is lost
-when any of these happens:
+relock turn R, whose number is the turn field of its ADC A word. The hunt
+uses ``TURN_OFFSET`` as copied at the last turn start. A write that lands
+during the hunt reaches the copy at the relock, so the core relocks at the
+old offset, loses lock and relocks at the new one, and ``RELOCKS`` counts
+both. Lock is lost when any of these happens:
 
 - a popped pair has the turn-start bit in exactly one word
 - a popped word has its gap bit set
 - either FIFO stays empty for 64 core cycles (a stopped, reset or disabled
   lane), which at the slowest sampling rate is 30 sample periods
-- a reset of the core datapath, or a change of the copied ``TURN_OFFSET``
+- a reset of the core datapath, or a change of the copied ``TURN_OFFSET``.
+  That loss acts two core cycles after the pop that takes the copy, and a
+  pair popped before it is still taken as locked, so a change from 255,
+  whose next turn start follows a sample later, can relock a turn later.
 
 When lock is lost, the bucket being filled and any bucket not yet through
 the phase detector are dropped.
@@ -681,6 +701,14 @@ since it still matches the turns written. The core sets the flag again two
 core cycles later if it is locked, and otherwise only at the next relock.
 Without the flag every bucket counts as not covered.
 
+After its own reset the DAC lane reads nothing until the first copy of S
+and the enable reaches it from the core, a few ADCA_DCO cycles after its
+release. It then reads on, but covers no bucket of the kick turn in
+progress, which may have been placed with an S that the core has since
+replaced. Up to the next kick turn boundary it sends zeros, and each bucket
+that it starts counts once as an underrun if the lane is enabled. From that
+boundary it takes S and the enable at every boundary as usual.
+
 A lock loss does not clear the flag at once, because the kick turns
 published before it are still due and must play out (unless ADC A's
 counters have moved, as below). P then stands still,
@@ -723,28 +751,45 @@ The DAC offset is set in core cycles (``DAC_OFFSET``), because the
 pickup-to-kicker budget is a time. At every turn start the core measures the
 length of the turn just ended in core cycles, between the pops of the first
 pairs of the two turns (the pairs at ``TURN_OFFSET``). From the newest
-length L1 and the one before it L2 it takes the expected length ``E = 2 L1 -
-L2`` if L1 is greater than L2, and ``E = L1`` otherwise, and computes
-``D = min(255, max(8, floor(DAC_OFFSET 256 / E)))``. S, 9 bits, crosses by
-handshake. The DAC lane takes a new S when it reads sample 255 of a kick
+length L1 and the one before it L2 it takes the expected length
+
+    E = L1 + max(0, L1 - L2) + floor(L1 / 64) + 1
+
+and computes ``D = min(255, max(8, floor(DAC_OFFSET 256 / E)))``. After a
+relock E is 352 until the first measured turn, and the first measured turn,
+which has no L2, gives ``E = L1 + floor(L1 / 64) + 1``. S, 9 bits, crosses
+by handshake. The DAC lane takes a new S when it reads sample 255 of a kick
 turn, and applies it from the next kick turn on. A smaller S places that
 next kick turn d samples earlier, so its first d samples, whose slots have
 passed, are not sent. A larger S leaves a gap of zero samples, which are
-not counted as underruns. After a relock
-E is 352 until the first measured turn, and the first measured turn gives
-``E = L1``. The latency is then D sample periods, which is at most
-``DAC_OFFSET`` core cycles at a steady rate.
+not counted as underruns.
 
-The middle of the D periods lies half a turn plus D/2 samples after the
-middle of the newest measured turn. While the rate falls the turns grow,
-and L1 alone would give a D that is too large (a latency of 64.72 core cycles
-in a ramp from 100 to 64 MHz over 20 turns). The step L1 - L2 carries E a
-whole turn ahead, which is at least the 0.5 + D/512 turns needed, so on a
-linear ramp the latency stays within ``DAC_OFFSET``. While the rate rises, L1
-is longer than the coming turns, which only makes the kick early. The first
-turn of a falling slope has no step yet, so an abrupt slope can make that
-turn late by the change of the rate over a fraction of a turn (63.93 core
-cycles in the same ramp, within the margin that the floor leaves).
+The latency is D periods of ADCA_DCO, the periods of the D samples that
+follow the capture of bunch 15's last sample. It stays within
+``DAC_OFFSET`` core cycles as long as E is at least the turn length L_W over
+those D samples, since ``D L_W / 256`` core cycles is then at most
+``DAC_OFFSET L_W / E``. The three terms added to L1 cover the ways in which
+L_W can exceed it:
+
+- L1 counts whole core cycles between two pops and can be up to one cycle
+  short of the turn. The 1 covers that, so at a steady rate the kick leaves
+  1 to 2 cycles plus L1/64 of a turn early, about 1.6% of ``DAC_OFFSET``.
+- While the rate falls, the turns grow by some s core cycles a turn. The
+  middle of the D samples lies half a turn plus D/2 samples after the
+  middle of the newest turn, so ``L_W = L1 + s (0.5 + D/512)``, which is
+  at most ``L1 + s``. On a steady slope L1 - L2 is s, which covers it.
+- At the start of a falling slope the step is not yet seen, or only in
+  part. If the slope starts a fraction u of a turn before the end of the
+  newest turn, L1 - L2 is ``s u^2 / 2``, and E falls short of L_W by at most
+  ``s (u - u^2 + D/512)``, which is largest at u = 0.5: ``s (0.25 +
+  D/512)``. In the ramp from 100 to 64 MHz over 20 turns the period grows by
+  about 0.28 ns a turn, so s is at most 10 core cycles, and the shortfall at
+  most 3.4 cycles at 100 MHz (D 46), against 5 from ``floor(L1 / 64)``. At
+  lower rates L1 / 64 grows faster than the shortfall (3.7 against 8 at
+  64 MHz, D 29), and it also covers the rounding of L2 in the step.
+
+While the rate rises, L1 is longer than the coming turns, which only makes
+the kick early. The floor in D adds up to one more sample of margin.
 
 The two ports of one kick buffer never meet on one word: the writer fills
 buffer (T+1) mod 2 while the reader plays buffer T mod 2 or later.
@@ -1012,7 +1057,8 @@ Gated banks
 
 A bank is gated when it loads under one enable and has about eight flops or
 more. Its gate is the ``clock_gate`` wrapper (sg13g2_lgcp_1, with
-``scan_en`` ORed into the enable, so that every flop shifts in scan). The
+``scan_en`` ANDed with ``scan_mode`` ORed into the enable, so that every flop
+shifts in scan and no gate opens on ``scan_en`` in use). The
 gate also stays open while the bank's reset is asserted. The flops are held
 in reset then anyway, and the open gate lets a simulator apply a reset that
 was asserted from power-up, which it otherwise sees only on a clock edge.

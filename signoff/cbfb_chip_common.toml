@@ -60,7 +60,7 @@ reason = "scan flops and chains are stitched after placement; the RTL ties the c
 scheme = "reset"
 from = ["rst_n", "u_core.u_clock_reset.soft_held", "u_core.u_clock_reset.*_reset.stage2"]
 modes = ["func"]
-reason = "rst_n and the held soft resets are asserted at once and released by the reset synchronizer of each domain; a side of a FIFO takes the other side's reset through its own synchronizer"
+reason = "rst_n asserts every reset at once and each domain releases it through its own two-flop synchronizer; a held soft reset, and the reset of one FIFO side into the other, reach only the first flop of a three-flop synchronizer in the receiving domain, which asserts that reset at the second or third edge of the receiving clock and releases it at the third, so the registers that only rst_n clears see the logic it clears change only at their clock edge"
 
 [[crossing]]
 scheme = "other"
