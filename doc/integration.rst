@@ -20,7 +20,9 @@ Pinout
 The table gives every pad of the ring, signals and supplies alike. Pads on
 the north and south edges are counted from west to east, and those on the
 east and west edges from south to north. Coordinates are the centre of the
-70 x 70 um bond pad on TopMetal2, in um from the die's south-west corner.
+70 x 70 um bond pad, in um from the die's south-west corner. Each signal
+port's pin is drawn on TopMetal1 over its bond pad, and each supply port's
+on TopMetal2.
 The signal pads are the kit's ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut30mA``.
 
 .. include:: pinout.rst
