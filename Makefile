@@ -124,8 +124,8 @@ check-floorplan-final-bad:
 
 # The check must reject a layout that breaks its targets. The case moves a
 # macro into the keep-out, turns another, cuts a chain, hangs one scan enable
-# on scan_en past its scan_mode gate and adds SRAMs that put the starting
-# utilization out of its band.
+# on scan_en past its scan_mode gate, adds SRAMs that put the starting
+# utilization out of its band and puts a signal pin back on TopMetal2.
 check-floorplan-bad: $(BUILD)/placed.odb
 	if FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl \
 	    $(PNR_RUN) -log $(BUILD)/floorplan_check_bad.log checks/floorplan_check.tcl; then \
@@ -134,6 +134,7 @@ check-floorplan-bad: $(BUILD)/placed.odb
 	grep -q "floorplan check: .* faults" $(BUILD)/floorplan_check_bad.log
 	grep "floorplan check: starting utilization .* is not within" $(BUILD)/floorplan_check_bad.log
 	grep "floorplan check: .*scan enables take scan_en without scan_mode" $(BUILD)/floorplan_check_bad.log
+	grep "floorplan check: pin ctl_clk on TopMetal2" $(BUILD)/floorplan_check_bad.log
 
 # Pad pairs with each filler width between them through the kit's DRC deck.
 # PAD_FILLER_FLAGS=--extra-rules adds the deck's extra rules.

@@ -348,6 +348,18 @@ set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 if {$lowest ne "Metal1" || $highest ne "TopMetal1"} {
   fault "signals route on $lowest to $highest"
 }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$block getMaxRoutingLayer]} {
+        fault "pin [$bterm getName] on [[$box getTechLayer] getName], above $highest"
+      }
+    }
+  }
+}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set grid [$block findTrackGrid [$tech findLayer $layer]]
   if {$grid eq "NULL"} {

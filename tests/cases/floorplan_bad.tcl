@@ -51,3 +51,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The ctl_clk pin goes back to TopMetal2, above the signal layers.
+set bterm [$block findBTerm ctl_clk]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] {*}$shape
+$bpin setPlacementStatus FIRM
