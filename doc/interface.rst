@@ -178,10 +178,9 @@ again. A soft reset packet that arrives
 while one is held adds its bits and restarts the 64 cycles. Writes and reads
 are accepted during a soft reset (the register file is not reset by it).
 
-The ADC FIFOs are held in reset with the core datapath. Each enters reset at
-the second rising edge of its lane's DCO after the core datapath does (or
-the third, as above), and leaves reset at the third rising edge of its
-lane's DCO after the core datapath has. A
+The ADC FIFOs are held in reset with the core datapath. Each enters reset
+when the core datapath does, and leaves reset at the second rising edge of
+its lane's DCO after the core datapath has. A
 lane writes each sample into its FIFO at the DCO rising edge after the one
 that captured it. A write that finds the FIFO held in reset, including the
 write at the edge at which the FIFO leaves reset, is dropped and counted in
@@ -191,9 +190,9 @@ lane reset alone counts no word, since the lane's FIFO takes writes again
 from the lane's release. For example, a core datapath reset alone at 100 MHz
 sampling adds 129 to 131 to each counter: 128 for the 64 ``ctl_clk`` cycles,
 one for the edge at which the FIFO leaves reset, and up to two more because
-the core and the FIFO each leave reset an edge later than they enter it.
-Where a request meets an edge and a synchronizer enters reset an edge late,
-the count can be one or two lower. The same rule holds after ``rst_n``, with
+the core leaves reset an edge later than it enters it and the FIFO follows
+it by up to two DCO periods. Where the request meets a ``core_clk`` edge and
+the core enters reset an edge late, the count can be one lower. The same rule holds after ``rst_n``, with
 the lane counting from the release of its own synchronizer.
 
 A core datapath reset stops the kick writer at any core cycle, and the DAC

@@ -129,8 +129,8 @@ while the domain's clock is stopped takes effect when the clock runs again.
 
 The reset is asserted on the domain's clock because registers that only
 ``rst_n`` clears read the logic that a soft reset clears: the register
-file's read engine waits on the model RAM, the gap counters on the FIFOs,
-P on the kick writer, ``DAC_UNDERRUNS`` on the DAC lane. A reset asserted
+file's read engine waits on the model RAM, ``BUSY`` and ``READY`` follow the
+tail, P follows the kick writer and ``DAC_UNDERRUNS`` the DAC lane. A reset asserted
 between two clock edges changes their inputs at any moment, and the next
 edge could take some bits of such a register and not others, which would
 stand until ``rst_n``.
@@ -165,9 +165,12 @@ stand until ``rst_n``.
 
 A FIFO or the kick buffer is held in reset while either of its sides is: each
 side's reset is its own domain's reset ORed with the other side's reset,
-taken into its own domain by a synchronizer of the same kind, so that it is
-asserted at the side's second clock edge after the other side's and released
-at its third. It leaves reset only after both sides have. While a
+synchronized into it. It leaves reset only after both sides have. The other
+side's reset is asserted at once, so that both pointer sets restart
+together and neither side reads a pointer of the other while it jumps. The
+full flag of a sample FIFO then rises between the lane's clock edges when
+the core side resets, so the lane's gap counter, which only ``rst_n``
+clears, takes each drop through two flops. While a
 domain is in reset its port accepts nothing. Samples of a lane in reset are
 dropped, packets are ignored, and the DAC outputs a zero kick. A sample FIFO
 whose core side is in reset shows full to its lane, so the lane's gap counter

@@ -60,7 +60,7 @@ reason = "scan flops and chains are stitched after placement; the RTL ties the c
 scheme = "reset"
 from = ["rst_n", "u_core.u_clock_reset.soft_held", "u_core.u_clock_reset.*_reset.stage2"]
 modes = ["func"]
-reason = "rst_n asserts every reset at once and each domain releases it through its own two-flop synchronizer; a held soft reset, and the reset of one FIFO side into the other, reach only the first flop of a three-flop synchronizer in the receiving domain, which asserts that reset at the second or third edge of the receiving clock and releases it at the third, so the registers that only rst_n clears see the logic it clears change only at their clock edge"
+reason = "rst_n asserts every reset at once and each domain releases it through its own two-flop synchronizer; a held soft reset reaches only the first flop of a three-flop synchronizer that asserts it at the second or third edge of its domain's clock and releases it at the third, so the registers that only rst_n clears see the logic it clears change at their clock edge; the reset of one FIFO side reaches the other side at once through that side's reset synchronizer, so both pointer sets restart together, and the lane's gap counter takes the full flag that it raises through two flops"
 
 [[crossing]]
 scheme = "other"
