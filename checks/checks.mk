@@ -15,9 +15,9 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 .PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-final check-reset-bad \
-  check-reset-bad-netlist check-scan check-scan-bad check-timing check-timing-bad
+  check-reset-bad-netlist check-reset-crossing check-scan check-scan-bad check-timing check-timing-bad
 
-checks: check-reset check-reset-final check-scan check-timing \
+checks: check-reset check-reset-final check-reset-crossing check-scan check-timing \
   check-reset-bad check-reset-bad-netlist check-scan-bad check-timing-bad
 
 # Reset
@@ -73,6 +73,30 @@ check-reset-bad-netlist: $(SYNTH_NETLIST)
 	  echo "reset check passed a netlist without the DAC reset"; exit 1; \
 	fi
 	grep -m 3 "reset check: unknown output" $(CHECKS_BUILD)/reset_bad/reset_netlist.log
+
+# Reset crossing
+# The testbench with a checker bound into it that reads the design's reset
+# nets, which the bench itself must not. Every soft reset and coupled sample
+# FIFO reset must fall at a rising edge of its own clock. It runs those of
+# the bench's tests that send soft resets, each as TESTS/SEED.
+CROSSING_BUILD := $(CHECKS_BUILD)/reset_crossing
+CROSSING_RUNS ?= soft_resets,dac_reset,read_reset/3 chip_resets/5 lane_off,lane_enable/11 lane_stop,lane_events/12
+
+check-reset-crossing:
+	@mkdir -p $(CROSSING_BUILD)
+	timeout $(CHECK_TIMEOUT) $(CHECK_VERILATE) --top-module cbfb_tb -Mdir $(CROSSING_BUILD)/obj \
+	  -Wno-lint -Wno-style -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  -f tb/files.f checks/reset_crossing.sv > $(CROSSING_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(CROSSING_BUILD)/build.log; exit 1; }
+	failed=0; \
+	for run in $(CROSSING_RUNS); do \
+	  log=$(CROSSING_BUILD)/$${run%/*}.log; \
+	  timeout $(CHECK_TIMEOUT) $(CROSSING_BUILD)/obj/Vcbfb_tb +test=$${run%/*} +seed=$${run#*/} \
+	    +watchdog_us=30000 +period_ns=7.2727 > $$log 2>&1; \
+	  echo "$${run%/*}: $$(grep -h 'reset crossing: [0-9]' $$log) $$(grep -h 'BENCH' $$log)"; \
+	  grep -q "BENCH PASS" $$log || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Scan flush
 # The cells come from their Liberty views, and the SRAMs stand as empty
