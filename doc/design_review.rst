@@ -394,6 +394,27 @@ so that they are not lost. The status column says which have a fix.
        its aim, and sign-off's gate simulation ended 89 minutes into run
        86. Each reset waits out the 16 turns of zero kicks after its relock,
        so that the next one judges non-zero kicks.
+   * - W23
+     - A lane reset puts the core side of its sample FIFO into reset at once,
+       between ``core_clk`` edges, while the core datapath runs, so the
+       FIFO's empty flag rises between edges into the phase detector's pop
+       and lock logic.
+     - Open. The flags reach only the phase detector's pop and lock logic,
+       whose outputs to the rest of the core are flops, so no register that
+       only ``rst_n`` clears reads them directly. The phase detector loses
+       lock 64 core cycles later and relocks as after any lane stop. A zero-delay simulation resolves
+       every flop alike, so no test shows a split there.
+   * - W24
+     - No input at the pins brings a core datapath reset into the register
+       file's wait on the model RAM: the reset comes at least 12
+       ``ctl_clk`` cycles (about 33 core cycles) after the read's check code
+       byte, and the wait lasts at most 17 core cycles. The bench run
+       ``read_reset`` therefore passes on release 1.5 as well.
+     - Open for the bench, which may not read the design's nets. The reset
+       crossing check (``make check-reset-crossing``) binds a checker into
+       the bench that fails every soft reset falling between two edges of
+       its domain's clock: release 1.5 fails it on every soft reset, and
+       release 1.6 passes it.
 
 Release 1.2 plan
 ================

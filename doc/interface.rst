@@ -392,7 +392,11 @@ edge can miss it.
 
 An ADC lane that stops leaves the core's last whole turn T as the last turn
 whose 256 pairs the core took. Kick turn T+1 is then the last one published,
-and it plays the samples computed for it. The core loses lock 64 core cycles
+and it plays the samples computed for it. Where the lane comes back within
+a turn, as after a lane reset, the core relocks at the next turn start while
+that kick turn may still play. The relock clears the kick-valid flag, so the
+buckets of it that the DAC lane starts after it sees the flag fall go out as
+zeros and count as underruns. The core loses lock 64 core cycles
 after the lane's last word, and the kicks that follow go out as zero and
 count as underruns, as after any lock loss. With ``TURN_OFFSET`` k, the
 core's turn M runs from sample k of ADC turn M to sample k-1 of turn M+1, so
