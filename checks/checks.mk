@@ -76,9 +76,10 @@ check-reset-bad-netlist: $(SYNTH_NETLIST)
 
 # Reset crossing
 # The testbench with a checker bound into it that reads the design's reset
-# nets, which the bench itself must not. Every soft reset and coupled sample
-# FIFO reset must fall at a rising edge of its own clock. It runs those of
-# the bench's tests that send soft resets, each as TESTS/SEED.
+# nets, which the bench itself must not. Every soft reset must fall at a
+# rising edge of its own clock. The sample FIFOs take the other side's reset
+# at once, so their sides are left out. It runs those of the bench's tests
+# that send soft resets, each as TESTS/SEED.
 CROSSING_BUILD := $(CHECKS_BUILD)/reset_crossing
 CROSSING_RUNS ?= soft_resets,dac_reset,read_reset/3 chip_resets/5 lane_off,lane_enable/11 lane_stop,lane_events/12
 

@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// Soft resets and coupled sample FIFO resets asserted on their own clock,
-// bound into the top-level testbench. It reads nets inside the design, which
-// the bench itself must not, so it runs only in the reset crossing check.
+// Soft resets asserted on their own clock, bound into the top-level
+// testbench. It reads nets inside the design, which the bench itself must
+// not, so it runs only in the reset crossing check.
 module reset_crossing_check;
 
   // Reset nets and the clocks of their domains
@@ -16,10 +16,6 @@ module reset_crossing_check;
   wire adca_lane_rst_n = cbfb_tb.dut.u_core.adca_lane_rst_n;
   wire adcb_lane_rst_n = cbfb_tb.dut.u_core.adcb_lane_rst_n;
   wire dac_lane_rst_n = cbfb_tb.dut.u_core.dac_lane_rst_n;
-  wire adca_write_rst_n = cbfb_tb.dut.u_core.u_adca_fifo.write_side_rst_n;
-  wire adca_read_rst_n = cbfb_tb.dut.u_core.u_adca_fifo.read_side_rst_n;
-  wire adcb_write_rst_n = cbfb_tb.dut.u_core.u_adcb_fifo.write_side_rst_n;
-  wire adcb_read_rst_n = cbfb_tb.dut.u_core.u_adcb_fifo.read_side_rst_n;
 
   realtime core_rise = -1.0;
   realtime adca_rise = -1.0;
@@ -54,10 +50,6 @@ module reset_crossing_check;
   always @(negedge adca_lane_rst_n) check_fall("ADC A lane reset", "adca_dco", adca_rise);
   always @(negedge adcb_lane_rst_n) check_fall("ADC B lane reset", "adcb_dco", adcb_rise);
   always @(negedge dac_lane_rst_n) check_fall("DAC lane reset", "adca_dco", adca_rise);
-  always @(negedge adca_write_rst_n) check_fall("ADC A FIFO write side reset", "adca_dco", adca_rise);
-  always @(negedge adca_read_rst_n) check_fall("ADC A FIFO read side reset", "core_clk", core_rise);
-  always @(negedge adcb_write_rst_n) check_fall("ADC B FIFO write side reset", "adcb_dco", adcb_rise);
-  always @(negedge adcb_read_rst_n) check_fall("ADC B FIFO read side reset", "core_clk", core_rise);
 
   // The read engine's crossing. While it waits for the model RAM, its next
   // state depends on the core datapath, which the reset clears. Where that

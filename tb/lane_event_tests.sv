@@ -1044,7 +1044,7 @@ module lane_event_tests (
     end else if (last_low != last_high) begin
       bit sent;
       int place;
-      cbfb_tb.u_lanes.lane_kick_sent(last_high, event_what, sent);
+      cbfb_tb.u_lanes.lane_kick_sent(last_high, event_what, sent, cbfb_tb.u_dac.cut_first, cbfb_tb.u_dac.cut_last);
       place = int'(stop_count & 255) - cbfb_tb.case_turn_offset;
       last_text = $sformatf("last kick turn %0d (%s sample %0d, the core %s sample %0d)", sent ? last_high : last_low,
                             stop_span == 3 ? "reset from" : "stall near", stop_count & 255,
