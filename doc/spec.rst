@@ -129,11 +129,11 @@ while the domain's clock is stopped takes effect when the clock runs again.
 
 The reset is asserted on the domain's clock because registers that only
 ``rst_n`` clears read the logic that a soft reset clears: the register
-file's read engine waits on the model RAM, ``BUSY`` and ``READY`` follow the
-tail, P follows the kick writer and ``DAC_UNDERRUNS`` the DAC lane. A reset asserted
-between two clock edges changes their inputs at any moment, and the next
-edge could take some bits of such a register and not others, which would
-stand until ``rst_n``.
+file's read engine waits on the model RAM, ``BUSY`` and ``READY`` follow
+the tail, P follows the kick writer and ``DAC_UNDERRUNS`` the DAC lane. A
+reset asserted between two clock edges changes their inputs at any moment,
+and the next edge could take some bits of such a register and not others,
+which would stand until ``rst_n``.
 
 .. list-table::
    :header-rows: 1
