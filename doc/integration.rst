@@ -246,25 +246,23 @@ the late and the early view.
 What is not signed off
 ======================
 
-No release is signed off. Release 1.4 (commit c18ca7c), a respin of every
-layer on release 1.2's floorplan, gave SIGNOFF OPEN in run 74, with
-every group passed but one item, which is listed in ``tb/pending`` with its
-figure and cause, as releases 1.0 to 1.3 did in runs 24, 39, 51 and 62. The
-table below is release 1.4's, and the tables of this document come from its
-final layout.
+No release is signed off. Release 1.6 (commit b23a34d), a respin of every
+layer on release 1.2's floorplan, gave SIGNOFF FAIL in run 102 on the
+mutant check alone (25 of 30 caught over all modules, against 26), which
+``tb/pending`` lists with its figure and cause. Every other group passed,
+the routing check's ``top_layer`` among them: the signal and clock port pins
+stand on TopMetal1 over their bond pads, and the router lays no signal wire
+above TopMetal1. The table below is run 102's, and the tables of this
+document come from its final layout.
 
 .. include:: signoff_status.rst
 
-The routing item is a fault of the sign-off command. It counts the port
-pins that the pad placement draws on TopMetal2 over the bond pads as signal
-wires there, but the router itself lays no wire above TopMetal1. Our
-floorplan check stands in for it, holding the router's signal layers to
-Metal1 to TopMetal1.
-
-Four mutants survive over all modules, with the bar met (26 of 30 caught):
-the scan-out gate, the first flop of the ADC B FIFO's read-pointer
-synchronizer, the status lane's local-response select and a lane scheduler
-rank that needs five clients at once. No port shows what they change; no
+Five mutants survive over all modules in run 102: the scan-out gate, the
+status lane's local-response select, a lane scheduler rank that needs five
+clients at once, the core reset synchronizer's second flop without its
+reset, which only shows when ``rst_n`` comes while ``core_clk`` stands
+still, and the register file domain's test-mode reset bypass with its
+``rst_n`` input tied off. No port shows the first four in normal use, and no
 test covers them.
 
 Sign-off's DRC judges the kit's main, extra and density rules on every

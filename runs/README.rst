@@ -941,3 +941,113 @@ the run was made from.
      - n/a
      - 6 of 6 steps passed in 22 minutes 4 seconds, over the 20-minute aim
      - release_1_5.rst
+   * - 93
+     - 84e3337
+     - new bench runs (dac_reset, read_reset, latency_rates, latency_slopes, the scan_en episodes) on release 1.5's RTL, in the simulator; each fails but read_reset, and the reset crossing check fails 174 of 174 soft resets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 94
+     - 8603dce
+     - sign-off bench on the first release 1.6 RTL; 10 of 12 runs, both lane_events runs fail after lane resets (zeroed FIFO words)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 95
+     - 09aea1f with 8d00a8f's pin change
+     - port pins on TopMetal1, layout of release 1.5's netlist; routing passes top_layer, LVS 26 of 26, hand-off read-back 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 96
+     - 8603dce
+     - first release 1.6 layout, with sign-off's timing, structure and crossing groups and the own checks
+     - +0.226
+     - 0
+     - +0.079
+     - 0
+     - n/a
+     - 55,919 cells
+     - release_1_6.rst
+   * - 97
+     - c5c9d33
+     - layout with the pins on TopMetal1, sign-off's drc, routing and antenna
+     - +0.251 (fix stage)
+     - 0
+     - +0.127 (fix stage)
+     - 0
+     - 0 (main, extra and density rules)
+     - n/a
+     - release_1_6.rst
+   * - 98
+     - 8c51002
+     - sign-off bench on the release RTL, 18 of 18; reset crossing check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 99
+     - 8c51002
+     - make signoff --record from a clean checkout, stopped after 76 minutes with every finished group passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 100
+     - 8c51002
+     - CI on a clean clone beside run 99, 5 of 6 steps; mutants 25 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 101
+     - b23a34d
+     - bench run scan_reset: fails with the test-mode reset bypass tied off, passes on the RTL; sign-off bench 18 of 18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 102
+     - b23a34d
+     - make signoff --record -j 15 from a clean checkout; SIGNOFF FAIL on mutants alone (25 of 30), 27 passed, routing with top_layer among them; own checks pass and fail their bad cases
+     - +0.266
+     - 0
+     - +0.095
+     - 0
+     - 0 (main, extra and density rules)
+     - 56,901 cells
+     - release_1_6.rst
+   * - 103
+     - b23a34d
+     - make handoff in run 102's checkout, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst

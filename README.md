@@ -11,67 +11,102 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout of release 1.5](runs/routed_1_5.png)
+![Routed layout of release 1.6](runs/routed_1_6.png)
 
-The picture is the final layout of release 1.5 (run 86 of
+The picture is the final layout of release 1.6 (run 102 of
 [runs/](runs/README.rst), `make routed-picture`): a 2465 um square die with
 its pad ring, the six SRAMs in the core, the process monitor keep-out in the
 north-east corner and 42 spare clusters over the core, all unused.
 
 ## Status
 
-No release is signed off. Release 1.5 (commit 84e3337) is a respin of
-every layer on release 1.2's floorplan, signed off with the kit's whole rule
-deck. From a clean checkout, `make signoff` gave SIGNOFF OPEN (run 86): 27
-groups passed, DRC with the kit's main, extra and density rules and every
-goal among them, and the only open item is the routing check's
-`top_layer`, listed in `tb/pending` with a reason that starts with `tool:`,
-since it is a fault of the sign-off command and not of the design (see Open
-items). The project's own checks (reset, scan flush, flat timing, floorplan,
-and the GDS stage's grid check) passed on the final layout, with their bad
-cases failing. The run with the release bars (run 91) failed on that row alone, with the
-record's 19 figures matched.
-`make handoff` built and read back every view from the final database (run
-88: 0 failed).
+No release is signed off. Release 1.6 (commit b23a34d) is a respin of
+every layer on release 1.2's floorplan. From a clean checkout, `make
+signoff` gave SIGNOFF FAIL (run 102) on the mutant check alone: 25 of 30
+mutants caught over all modules, against the bar of 26. The other 27 groups
+passed, among them the routing check's `top_layer`, which every release
+before failed on the project's own port pins, DRC with the kit's main,
+extra and density rules, LVS and every goal. The project's own checks
+(reset, reset crossing, scan flush, flat timing, floorplan, and the GDS
+stage's grid check) passed on the final layout, with their bad cases
+failing. `make handoff` built and read back every view from the final
+database (run 103: 0 failed).
 
-Releases 1.0 to 1.4 gave SIGNOFF OPEN on the same item (runs 24, 39, 51, 62
-and 74).
+The mutant miss is listed in `tb/pending` with its figure and cause (see
+Open items). Releases 1.0 to 1.5 gave SIGNOFF OPEN on the routing row,
+which came from the port pins on TopMetal2 (runs 24, 39, 51, 62, 74 and
+86).
 
 ## Targets and results
 
-Every figure is from run 86 (commit 84e3337), at the slow corner unless the
+Every figure is from run 102 (commit b23a34d), at the slow corner unless the
 row says otherwise.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
-| Update cycles per turn at 100 MHz sampling | at most 352 | 237 (254 at most in the 64 MHz reset sweep) | sign-off bench |
-| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 63 to 64; 63.93 during the bench's ramp | sign-off bench |
+| Update cycles per turn at 100 MHz sampling | at most 352 | 237 (255 at most in the 64 MHz reset sweep) | sign-off bench |
+| Kick latency, ADC A pins to DAC pins | at most 64 core cycles | 62 to 63 at the bench's steady rates; at most 61.95 at 64.37 MHz and 62.64 at 96.6 MHz, 63.26 on falling slopes from four points of a turn, 62.51 during the ramp | sign-off bench, runs `latency_rates`, `latency_slopes`, `ramp` |
 | Relock after a one-lane event | locked within 3 turns of the later DCO, one relock, at most one reload a lane, kicks exact from the relock on | 0.00 to 1.75 turns in 84 events and 64 ADC A moves at 100 and 64 MHz and 48 random events; one relock and at most one reload each, with the DCOs' phase offset and jitter | sign-off bench, runs `lane_events`, `lane_random` |
-| No stale DAC sample after a core datapath reset or an ADC A move | exact or zero, zeros counted as underruns | 654 resets over the kick writer's turn at both rates, every move forward and back | sign-off bench, runs `core_reset_sweep`, `lane_events`, `lane_random` |
+| No stale DAC sample after a core datapath reset, a DAC lane reset or an ADC A move | exact or zero, zeros counted as underruns | 654 resets over the kick writer's turn at both rates, DAC lane resets at kick samples 8, 48 and 100 and one with the lane disabled, every move forward and back | sign-off bench, runs `core_reset_sweep`, `dac_reset`, `lane_events`, `lane_random` |
 | No reload on a locked ramp from 100 to 64 MHz | no reload, no relock | both reload counters 0, `RELOCKS` unchanged, with the DCOs' jitter | sign-off bench, run `ramp` |
-| Setup, every mode and corner | no negative slack | +0.221 ns (func, slow; +0.190 ns in release 1.4), TNS 0 | sign-off |
-| Hold, every mode and corner | no negative slack | +0.077 ns (shift, fast; +0.091 ns in release 1.4); +0.091 ns in func (fast) | sign-off |
-| Port skew of the source clocks' port registers | within 0.6 ns | 0.480 ns worst (CORE in shift), 0.400 ns ADC A, 0.312 ns ADC B | sign-off |
-| ADC lane spread per transition | within 0.6 ns | 0.013 ns (ADC A), 0.021 ns (ADC B) | own flat timing check |
-| Output skew at the pads | within 0.8 ns | DAC clock 0.477 ns after its data, status data at most 0.434 ns after its clock | own flat timing check |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.311 ns and 0.515 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
-| Static IR drop per rail | within 3% | 0.52% | sign-off |
-| Core power of the workload | goal at most 48.0 mW | 37.94 mW (typical corner; 37.28 mW in release 1.4) | sign-off goal |
-| Power of the workload | reported | 67.18 mW (typical corner), of which 29.24 mW in the pads | sign-off |
+| Setup, every mode and corner | no negative slack | +0.266 ns (func, slow; +0.221 ns in release 1.5), TNS 0 | sign-off |
+| Hold, every mode and corner | no negative slack | +0.095 ns (shift and func, fast; +0.077 ns in release 1.5) | sign-off |
+| Port skew of the source clocks' port registers | within 0.6 ns | 0.444 ns worst (CORE in shift), 0.218 ns ADC A, 0.275 ns ADC B | sign-off |
+| ADC lane spread per transition | within 0.6 ns | 0.015 ns (ADC A), 0.027 ns (ADC B) | own flat timing check |
+| Output skew at the pads | within 0.8 ns | DAC clock at most 0.531 ns after its data, status data at most 0.440 ns after its clock | own flat timing check |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.459 ns and 0.403 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
+| Static IR drop per rail | within 3% | 0.49% | sign-off |
+| Core power of the workload | goal at most 48.0 mW | 37.26 mW (typical corner; 37.94 mW in release 1.5) | sign-off goal |
+| Power of the workload | reported | 66.49 mW (typical corner), of which 29.24 mW in the pads | sign-off |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.7% of branches | sign-off |
-| Mutants caught | 26 of 30 | 26 of 30, 16 of 20 in control | sign-off |
-| Cells | planned 31,000, ceiling 62,000 | 57,101 cells after synthesis, 53,907 logic cells, 9,045 registers | sign-off |
-| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.7% at the start by the floorplan script, 52.6% by the floorplan check; 60.1% after routing | own floorplan check |
+| Mutants caught | 26 of 30 | 25 of 30 (run 102), 16 of 20 in control | sign-off |
+| Cells | planned 31,000, ceiling 62,000 | 56,901 cells after synthesis, 53,908 logic cells, 9,056 registers | sign-off |
+| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.6% at the start by the floorplan script, 52.3% by the floorplan check; 59.5% after routing | own floorplan check |
 | Die area | at most 6,250,000 um2 | 6,076,225 um2 (2465 um square, held from release 1.2) | sign-off goal |
 | DRC | clean, with the kit's main, extra and density rules | clean | sign-off |
 | Shapes on the 5 nm grid | every shape that the GDS stage writes | every one; the kit's grid table finds 2,312 Metal1 pin vertices inside the kit's own cells (run 87) | own grid check, which stands in for the kit's grid table |
 | LVS | clean | clean, 26 of 26 | sign-off |
-| Density, every layer | the kit's global and windowed limits | Activ 36.3%, GatPoly 16.3%, every window within limits | sign-off DRC |
+| Density, every layer | the kit's global and windowed limits | every window within limits; Activ 36.3% and GatPoly 16.3% on release 1.5's GDS (run 84), not measured again | sign-off DRC |
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 86. The records of every run are in [runs/](runs/README.rst), and
-[runs/release_1_5.rst](runs/release_1_5.rst) compares release 1.5 with
-release 1.4 figure by figure.
+run 102. The records of every run are in [runs/](runs/README.rst), and
+[runs/release_1_6.rst](runs/release_1_6.rst) compares release 1.6 with
+release 1.5 figure by figure.
+
+## Release 1.6
+
+Release 1.6 is commit **b23a34d**. It mends four faults that release 1.5
+showed at its pins, draws the signal port pins on TopMetal1, and lays the
+chip out again on release 1.2's floorplan. Its record is
+[runs/release_1_6.rst](runs/release_1_6.rst).
+
+- After a DAC lane reset the DAC no longer plays the rest of the running
+  kick turn at the lane's reset start position and enable. The lane waits
+  for the core's copy of S and the enable, and sends zeros up to the next
+  kick turn, counted as underruns only while it is enabled.
+- Each soft reset is asserted on its own domain's clock, at the second or
+  third edge after the request, so that registers that only `rst_n` clears
+  (the register file's read engine, `BUSY` and `READY`, P, `DAC_UNDERRUNS`)
+  never see the logic it clears change between edges. The gap counters take
+  the FIFOs' full flags through two flops.
+- The DAC's start position uses `E = L1 + max(0, L1 - L2) + floor(L1/64) +
+  1`, which keeps every kick turn within 64 core cycles at every steady rate
+  and at the start of a falling slope; the specification derives it.
+- `scan_en` with `scan_mode` low has no effect: the clock gates and the
+  SRAMs take it ANDed with `scan_mode`.
+- The signal and clock port pins stand on TopMetal1 over their bond pads,
+  so sign-off's routing check passes `top_layer`. The row that listed it as
+  a fault of the sign-off command is gone; the pins were the project's own.
+- The bench gains `dac_reset`, `latency_rates`, `latency_slopes` and the
+  `scan_en` episodes in `dco_stop`, which fail on release 1.5's RTL;
+  `read_reset`, which passes there, since no input at the pins brings a
+  reset into the read engine's wait (design review W24); and `scan_reset`,
+  which checks at the pins that `rst_n` resets the chip in test mode. `make
+  check-reset-crossing` checks that every soft reset falls on an edge of its
+  domain's clock, and fails on release 1.5's RTL.
+- The scripts, patches and configurations of the release 1.1 and 1.3 ECOs
+  are kept in [eco/](eco/README.rst), outside the build and CI; they run at
+  their release commits d3bcf52 and 30aac1d.
 
 ## Release 1.5
 
@@ -137,7 +172,7 @@ chip out again.
 Release 1.3 is commit **30aac1d**: release 1.2's layout with a metal-only
 ECO that added the pilot job's flag `pilot_taken` in spare cluster 25 (design
 review W13). Its sign-off from a clean checkout (run 62) gave SIGNOFF OPEN on
-the `tool:` routing row alone, with the frozen check and every goal passed
+the routing row (`top_layer`, the port pins on TopMetal2) alone, with the frozen check and every goal passed
 (no cell added, removed, moved or resized, 15 nets rerouted); the run with
 the release bars (run 63) failed on that row alone. Its record is
 [runs/release_1_3.rst](runs/release_1_3.rst).
@@ -176,7 +211,7 @@ function bit for bit, judged by release 1.1's bench, which is locked.
 
 Sign-off of release 1.2 from a clean checkout (run 51): SIGNOFF
 OPEN with 27 groups passed, the power goal among them, and the
-`tool:` routing row as the only open item. The run with the release bars
+routing row (`top_layer`) as the only open item. The run with the release bars
 (run 52) failed on that row alone. `make handoff` built and read back
 every view from the final database (run 54: 0 failed).
 
@@ -199,7 +234,8 @@ Open items of the release, carried from release 1.1's function:
 
 Open items of the release itself:
 
-- The routing check's `tool:` row (see Open items).
+- The routing check's `top_layer` row, from the port pins on TopMetal2,
+  mended in release 1.6.
 - No equivalence run tied release 1.2's netlist to release 1.1's RTL at its
   release: the checker gave no answer for the four-clock design (run 44).
   Sign-off's own equivalence later proved it (run 55, design review P21).
@@ -211,8 +247,8 @@ Open items of the release itself:
 Release 1.1 is commit **d3bcf52**: release 1.0's layout with a functional
 ECO that fixed design review W11 (one relock when a lane comes back) and
 W12 (no stale kick turn when a lane stops on a core turn boundary). Its
-sign-off from a clean checkout (run 39) gave SIGNOFF OPEN on the `tool:`
-routing row alone, with setup +0.102 ns, hold +0.114 ns, port skew 0.434 ns,
+sign-off from a clean checkout (run 39) gave SIGNOFF OPEN on the
+routing row (`top_layer`) alone, with setup +0.102 ns, hold +0.114 ns, port skew 0.434 ns,
 CORE insertion 2.464 ns and skew 0.344 ns, IR drop 0.85% and 95.72 mW; the
 run with the release bars (run 40) failed on that row alone. Its record is
 [runs/release_1_1.rst](runs/release_1_1.rst).
@@ -220,12 +256,12 @@ run with the release bars (run 40) failed on that row alone. Its record is
 ## Release 1.0
 
 Release 1.0 is commit **b061386**. From a clean checkout of it, run 24 made
-the layout and the sign-off record (SIGNOFF OPEN on the `tool:` routing row
-alone, setup +0.102 ns, hold +0.114 ns, CORE insertion 2.46 ns and skew
+the layout and the sign-off record (SIGNOFF OPEN on the routing row
+(`top_layer`) alone, setup +0.102 ns, hold +0.114 ns, CORE insertion 2.46 ns and skew
 0.34 ns, 95.6 mW), run 25 the hand-off views, and run 26 the sign-off run
 with the release bars (see [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-## Rebuilding releases 1.0 to 1.5
+## Rebuilding releases 1.0 to 1.6
 
 Each release is rebuilt from its own release commit in a clean checkout with
 an empty `build/`. This is not part of CI.
@@ -238,6 +274,7 @@ an empty `build/`. This is not part of CI.
 | 1.3 | 30aac1d | `make signoff SIGNOFF_FLAGS=--record`, which builds release 1.2 and then the metal-only ECO on it, then `make eco2-handoff` | runs 62 and 65 |
 | 1.4 | c18ca7c | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and `make drc-extra` | runs 74, 76 and 78 |
 | 1.5 | 84e3337 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 86 and 88 |
+| 1.6 | b23a34d | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 102 and 103 |
 
 ## Documents
 
@@ -259,31 +296,29 @@ result. Build results go under `build/`.
 | `make synth` | synthesis, with a cell count by unit |
 | `make placed` | floorplan (release 1.2's side and spare places held), scan swap, grid, spare cells, placement, scan stitching, detailed placement |
 | `make back-end`, `make eco` | clock trees, routing, fill and GDS, then the stage that repairs the last timing misses on the routed database |
-| `make checks` | the reset, scan flush and flat timing checks |
+| `make checks` | the reset, reset crossing, scan flush and flat timing checks; `make check-reset-crossing` alone runs the bench's soft-reset runs with a checker bound into the bench that fails a soft reset falling between two edges of its domain's clock |
 | `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the final database (GDS, LEF abstract, Liberty models at the three corners, each in a session of its own, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
 | `make signoff` | synthesis to the final GDS, then the sign-off command and the project's own checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make gds-grid-bad` | the GDS stage's grid check on a copy of the final GDS with one Metal1 fill box 2 nm off the 5 nm grid, which it must reject |
-| `make routed-picture` | the picture of the final layout (`runs/routed_1_5.png`) |
+| `make routed-picture` | the picture of the final layout (`runs/routed_1_6.png`) |
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
-clone with an empty home and the machine to itself, it took 20 minutes 48
-seconds (run 90), and 22 minutes 4 seconds on the commit that records
-release 1.5 (run 92), over the 20 minutes aimed at. The function
-lane's bench, coverage and mutants take 1,245 s of it, since the reset
-sweep brought the bench's simulation time from 84 s to 262 s (design review
-W22).
+clone with an empty home it took 33 minutes beside a sign-off run (run
+100), over the 20 minutes aimed at; release 1.5's took 20 minutes 48
+seconds alone (run 90). The function lane's bench, coverage and mutants take
+most of it, since the reset sweep and release 1.6's runs brought the bench's
+simulation time from 84 s to 425 s (design review W22).
 
 ## Open items
 
 What is not met is listed in `tb/pending`, each with its figure and cause.
-One item stands: the routing check counts the nets from each signal port to
-its bond pad as signal wires on TopMetal2, because it takes the port pin
-that the pad placement draws on TopMetal2 over the bond pad for a wire (run
-50 showed that it names that pin and not the bond pad cell's), while the
-router lays no wire above TopMetal1. It was tried again with sign-off 1.6d
-(runs 20, 24, 35, 47, 59, 62, 74 and 86) and still fails. The floorplan check
-stands in for it, holding the router's signal layers to Metal1 to TopMetal1.
+One item stands: sign-off's mutant check caught 25 of 30 mutants over all
+modules in run 102, against the bar of 26 (see the function items below).
+The routing check's `top_layer` row, which every release from 1.0 to 1.5
+carried, came from the project's own port pins on TopMetal2 and is mended:
+the signal and clock port pins are drawn on TopMetal1 over their bond pads,
+and the floorplan check fails a signal pin above TopMetal1.
 
 Sign-off's DRC leaves the kit's grid table out, so the GDS stage's own
 grid check (`flow/gds_grid.py`) stands in for it: every shape, label and
@@ -324,9 +359,24 @@ Function items that are listed and not fixed (design review):
 - The per-sample check of the written count rests on the count bus's delay
   spread staying under T_DCO - T_CORE (2.7 ns at 100 MHz); beyond it a
   sample goes out as zero and counts as an underrun, never stale (W21).
-- The bench's simulation time grew from 84 s to 262 s with the reset sweep,
-  so CI takes 21 to 22 minutes alone (runs 90 and 92), over the 20
-  minutes aimed at, and sign-off's gate simulation about 89 minutes (W22).
+- The bench's simulation time grew from 84 s to 262 s with the reset sweep
+  and to 425 s with release 1.6's runs. CI took 33 minutes beside a
+  sign-off run (run 100), over the 20 minutes aimed at; no CI run alone was
+  made on release 1.6 (W22).
+- A lane reset puts the core side of its FIFO into reset between
+  `core_clk` edges while the core runs; only the phase detector's pop and
+  lock logic reads the flags, and it relocks as after any lane stop (W23).
+- No input at the pins brings a core datapath reset into the read engine's
+  wait on the model RAM, so the bench's `read_reset` cannot fail on the
+  fault it was written for; the reset crossing check stands in (W24).
+- Five mutants survive over all modules in run 102 (25 of 30, against 26):
+  release 1.5's three (the scan-out gate, the status lane's local-response
+  select, a lane scheduler rank that needs five clients at once); the core
+  reset synchronizer's second flop without its reset, which only shows when
+  `rst_n` comes while `core_clk` stands still, against the reset sequence
+  of the integration notes; and the register file domain's test-mode reset
+  bypass with its `rst_n` input tied off, which `scan_reset` does not see,
+  since it reads the registers back only after a functional `rst_n`.
 
 The chain tracing of the floorplan check runs on the placed layout too, and
 the scan flush of the final netlist covers the chains.
