@@ -1051,3 +1051,13 @@ the run was made from.
      - n/a
      - n/a
      - release_1_6.rst
+   * - 104
+     - 038b7bb
+     - bench run scan_reset reads the register file back after rst_n in test mode: fails with only that domain's bypass tied off, passes on the RTL; sign-off bench 18 of 18; sign-off's mutant check not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst

@@ -247,3 +247,20 @@ Run 103: hand-off views
 
 ``make handoff`` in run 102's checkout: every view built and read back,
 0 failed (``handoff: 69 pins on 83 bond pads``, 27 s).
+
+Run 104: the register file's test-mode reset in scan_reset
+==========================================================
+
+``scan_reset`` now lowers ``scan_mode`` after the test-mode ``rst_n`` and
+reads PILOT_STEP, GAIN 15 and the control lane's error counters back before
+any functional reset (commit 038b7bb). With only the register file domain's
+bypass input tied to 1, in a scratch copy of the RTL::
+
+  ERROR PILOT_STEP after rst_n in test mode: 0018 reads 00005a3c, expected 00000000
+  ERROR GAIN 15 after rst_n in test mode: 00bc reads 7e5d6b39, expected 00000000
+
+On the RTL it passes, and the sign-off bench passes 18 of 18 (442 s of
+simulation). Sign-off's mutant check on this commit was started but had
+not finished when this release was recorded, so the mutant figure stays
+run 102's and the miss stays listed. No whole sign-off was run on this
+commit.

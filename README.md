@@ -315,6 +315,8 @@ simulation time from 84 s to 425 s (design review W22).
 What is not met is listed in `tb/pending`, each with its figure and cause.
 One item stands: sign-off's mutant check caught 25 of 30 mutants over all
 modules in run 102, against the bar of 26 (see the function items below).
+The bench run added for one of the survivors after run 102 (run 104) has
+not been through sign-off's mutant check or a whole sign-off run.
 The routing check's `top_layer` row, which every release from 1.0 to 1.5
 carried, came from the project's own port pins on TopMetal2 and is mended:
 the signal and clock port pins are drawn on TopMetal1 over their bond pads,
@@ -375,8 +377,10 @@ Function items that are listed and not fixed (design review):
   reset synchronizer's second flop without its reset, which only shows when
   `rst_n` comes while `core_clk` stands still, against the reset sequence
   of the integration notes; and the register file domain's test-mode reset
-  bypass with its `rst_n` input tied off, which `scan_reset` does not see,
-  since it reads the registers back only after a functional `rst_n`.
+  bypass with its `rst_n` input tied off. Since commit 038b7bb `scan_reset`
+  reads the registers back before the functional `rst_n` and fails on that
+  mutant in a scratch copy (run 104), but sign-off's mutant check has not
+  been run on that commit.
 
 The chain tracing of the floorplan check runs on the placed layout too, and
 the scan flush of the final netlist covers the chains.
