@@ -243,27 +243,24 @@ the late and the early view.
 
 .. include:: lane_skews.rst
 
-What is not signed off
-======================
+Sign-off status
+===============
 
-No release is signed off. Release 1.6 (commit b23a34d), a respin of every
-layer on release 1.2's floorplan, gave SIGNOFF FAIL in run 102 on the
-mutant check alone (25 of 30 caught over all modules, against 26), which
-``tb/pending`` lists with its figure and cause. Every other group passed,
-the routing check's ``top_layer`` among them: the signal and clock port pins
-stand on TopMetal1 over their bond pads, and the router lays no signal wire
-above TopMetal1. The table below is run 102's, and the tables of this
-document come from its final layout.
+Release 1.6 (commit f9358c9), a respin of every layer on release 1.2's
+floorplan, is signed off: sign-off gave SIGNOFF PASS in run 106 from a
+clean checkout, and ``tb/pending`` is empty. The routing check's
+``top_layer`` passes: the signal and clock port pins stand on TopMetal1
+over their bond pads, and the router lays no signal wire above TopMetal1.
+The tables of this document come from run 106's final layout.
 
 .. include:: signoff_status.rst
 
-Five mutants survive over all modules in run 102: the scan-out gate, the
-status lane's local-response select, a lane scheduler rank that needs five
-clients at once, the core reset synchronizer's second flop without its
-reset, which only shows when ``rst_n`` comes while ``core_clk`` stands
-still, and the register file domain's test-mode reset bypass with its
-``rst_n`` input tied off. No port shows the first four in normal use, and no
-test covers them.
+Four mutants survive over all modules in run 106 (26 of 30, the bar): the
+scan-out gate, the status lane's local-response select, a lane scheduler
+rank that needs five clients at once, and the core reset synchronizer's
+second flop without its reset, which only shows when ``rst_n`` comes while
+``core_clk`` stands still. No port shows them in normal use, and no test
+covers them.
 
 Sign-off's DRC judges the kit's main, extra and density rules on every
 full sign-off run. The Activ and GatPoly fill holds one GatPoly bar across

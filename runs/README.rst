@@ -1061,3 +1061,33 @@ the run was made from.
      - n/a
      - n/a
      - release_1_6.rst
+   * - 105
+     - cf7b52a
+     - CI on a clean checkout (2,161 s): 5 of 6 steps passed; the function lane failed only because nothing failed under the pending mutant row any more: 26 of 30 caught, 16 of 20 in control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - 106
+     - f9358c9
+     - make signoff --record -j 15 from a clean checkout, 89 min: SIGNOFF PASS, 28 passed, mutants 26 of 30; final DEF and netlist byte for byte run 102's; own checks pass and fail their bad cases
+     - +0.266
+     - 0
+     - +0.095
+     - 0
+     - 0 (main, extra and density rules)
+     - 56,901 cells
+     - release_1_6.rst
+   * - 107
+     - f9358c9
+     - make handoff in run 106's checkout, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst

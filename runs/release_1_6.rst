@@ -264,3 +264,51 @@ simulation). Sign-off's mutant check on this commit was started but had
 not finished when this release was recorded, so the mutant figure stays
 run 102's and the miss stays listed. No whole sign-off was run on this
 commit.
+
+Run 105: CI on commit cf7b52a
+=============================
+
+CI ran on a clean checkout of commit cf7b52a, the first with run 104's
+``scan_reset``, and took 2,161 s. Five of six steps passed. The function
+lane failed on the pending row alone::
+
+  PASS  bench        18 of 18 items passed, 1054 s
+  FAIL  mutants      2 of 3 items passed, 2153 s
+          fail pending/all: nothing fails under the pending row cbfb_chip:mutants:all: remove the row
+
+Its survivors over all modules were 5, 10, 15 and 17 (the status lane's
+local-response select, the lane scheduler rank, the core reset
+synchronizer's second flop without its reset, the scan-out gate): 26 of
+30, the bar. The register file domain's bypass with ``rst_n`` tied off is
+caught. The control survivors were 91, 92, 96 and 102 (16 of 20). Commit
+f9358c9 removes the row, and ``tb/pending`` is empty.
+
+Run 106: sign-off of the release commit
+=======================================
+
+``make signoff SIGNOFF_FLAGS="--record -j 15"`` in a clean checkout of
+commit f9358c9, 89 minutes, with the layout rebuilt from synthesis on
+release 1.2's floorplan::
+
+  PASS  routing      6 of 6 items passed, 2622 s
+  PASS  drc          3 of 3 items passed, 3729 s
+  PASS  mutants      2 of 2 items passed, 4525 s
+  PASS  gatesim      24 of 24 items passed, 4837 s
+  SIGNOFF PASS cbfb_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Lock is not applicable because a clean checkout has no lock to compare
+with; ``signoff lock`` in the working tree compares it. The synthesis
+netlist, the final netlist and the final DEF are byte for byte those of run
+102, since f9358c9 changes only the bench and records against b23a34d.
+Every figure of ``report.json`` equals run 102's except the mutants (86.7%
+for 83.3%) and the bench's simulation time (431 s). The project's own
+checks passed on the final layout and their bad cases failed: reset at RTL,
+synthesis and final netlist, reset crossing (41 reset falls checked, 0 off
+their clock edge), scan flush of both chains of 4,528 flops, flat timing,
+and the floorplan check on the final layout.
+
+Run 107: hand-off views
+=======================
+
+``make handoff`` in run 106's checkout: every view built and read back,
+0 failed (28 s).

@@ -14,33 +14,38 @@ lane.
 ![Routed layout of release 1.6](runs/routed_1_6.png)
 
 The picture is the final layout of release 1.6 (run 102 of
-[runs/](runs/README.rst), `make routed-picture`): a 2465 um square die with
+[runs/](runs/README.rst), `make routed-picture`; run 106 gives the same
+DEF): a 2465 um square die with
 its pad ring, the six SRAMs in the core, the process monitor keep-out in the
 north-east corner and 42 spare clusters over the core, all unused.
 
 ## Status
 
-No release is signed off. Release 1.6 (commit b23a34d) is a respin of
-every layer on release 1.2's floorplan. From a clean checkout, `make
-signoff` gave SIGNOFF FAIL (run 102) on the mutant check alone: 25 of 30
-mutants caught over all modules, against the bar of 26. The other 27 groups
-passed, among them the routing check's `top_layer`, which every release
-before failed on the project's own port pins, DRC with the kit's main,
-extra and density rules, LVS and every goal. The project's own checks
-(reset, reset crossing, scan flush, flat timing, floorplan, and the GDS
-stage's grid check) passed on the final layout, with their bad cases
-failing. `make handoff` built and read back every view from the final
-database (run 103: 0 failed).
+Release 1.6 (commit f9358c9) is signed off. It is a respin of every layer
+on release 1.2's floorplan. From a clean checkout, `make signoff
+SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF PASS (run 106): 28 checks
+passed, among them the routing check's `top_layer`, which releases 1.0 to
+1.5 failed on the project's own port pins, DRC with the kit's main, extra
+and density rules, LVS, the bench, gate simulation, mutants (26 of 30) and
+every goal; lock, frozen, rebuilt, levels, faults and record had nothing to
+judge in a clean checkout. The project's own checks (reset, reset
+crossing, scan flush, flat timing, floorplan, and the GDS stage's grid
+check) passed on the final layout, with their bad cases failing. `make
+handoff` built and read back every view from the final database (run 107:
+0 failed). `tb/pending` is empty.
 
-The mutant miss is listed in `tb/pending` with its figure and cause (see
-Open items). Releases 1.0 to 1.5 gave SIGNOFF OPEN on the routing row,
-which came from the port pins on TopMetal2 (runs 24, 39, 51, 62, 74 and
-86).
+Commit f9358c9 differs from b23a34d, whose sign-off (run 102) failed on the
+mutant check alone with 25 of 30, only in the bench's `scan_reset` run and
+in records: the RTL, constraints and flow are the same, and run 106's final
+DEF and netlist are byte for byte run 102's. Releases 1.0 to 1.5 gave
+SIGNOFF OPEN on the routing row, which came from the port pins on TopMetal2
+(runs 24, 39, 51, 62, 74 and 86).
 
 ## Targets and results
 
-Every figure is from run 102 (commit b23a34d), at the slow corner unless the
-row says otherwise.
+Every figure is from run 106 (commit f9358c9), at the slow corner unless the
+row says otherwise. Run 102 (commit b23a34d) gave the same figures on the
+same layout, except the mutants.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
@@ -59,7 +64,7 @@ row says otherwise.
 | Core power of the workload | goal at most 48.0 mW | 37.26 mW (typical corner; 37.94 mW in release 1.5) | sign-off goal |
 | Power of the workload | reported | 66.49 mW (typical corner), of which 29.24 mW in the pads | sign-off |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.7% of branches | sign-off |
-| Mutants caught | 26 of 30 | 25 of 30 (run 102), 16 of 20 in control | sign-off |
+| Mutants caught | 26 of 30 | 26 of 30, 16 of 20 in control (25 of 30 in run 102, before `scan_reset` read the register file back in test mode) | sign-off |
 | Cells | planned 31,000, ceiling 62,000 | 56,901 cells after synthesis, 53,908 logic cells, 9,056 registers | sign-off |
 | Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.6% at the start by the floorplan script, 52.3% by the floorplan check; 59.5% after routing | own floorplan check |
 | Die area | at most 6,250,000 um2 | 6,076,225 um2 (2465 um square, held from release 1.2) | sign-off goal |
@@ -69,13 +74,13 @@ row says otherwise.
 | Density, every layer | the kit's global and windowed limits | every window within limits; Activ 36.3% and GatPoly 16.3% on release 1.5's GDS (run 84), not measured again | sign-off DRC |
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 102. The records of every run are in [runs/](runs/README.rst), and
+run 106 with the same values as run 102. The records of every run are in [runs/](runs/README.rst), and
 [runs/release_1_6.rst](runs/release_1_6.rst) compares release 1.6 with
 release 1.5 figure by figure.
 
 ## Release 1.6
 
-Release 1.6 is commit **b23a34d**. It mends four faults that release 1.5
+Release 1.6 is commit **f9358c9**. It mends four faults that release 1.5
 showed at its pins, draws the signal port pins on TopMetal1, and lays the
 chip out again on release 1.2's floorplan. Its record is
 [runs/release_1_6.rst](runs/release_1_6.rst).
@@ -274,7 +279,7 @@ an empty `build/`. This is not part of CI.
 | 1.3 | 30aac1d | `make signoff SIGNOFF_FLAGS=--record`, which builds release 1.2 and then the metal-only ECO on it, then `make eco2-handoff` | runs 62 and 65 |
 | 1.4 | c18ca7c | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and `make drc-extra` | runs 74, 76 and 78 |
 | 1.5 | 84e3337 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 86 and 88 |
-| 1.6 | b23a34d | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 102 and 103 |
+| 1.6 | f9358c9 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 106 and 107 |
 
 ## Documents
 
@@ -312,11 +317,7 @@ simulation time from 84 s to 425 s (design review W22).
 
 ## Open items
 
-What is not met is listed in `tb/pending`, each with its figure and cause.
-One item stands: sign-off's mutant check caught 25 of 30 mutants over all
-modules in run 102, against the bar of 26 (see the function items below).
-The bench run added for one of the survivors after run 102 (run 104) has
-not been through sign-off's mutant check or a whole sign-off run.
+`tb/pending` is empty: nothing that sign-off judges is unmet in run 106.
 The routing check's `top_layer` row, which every release from 1.0 to 1.5
 carried, came from the project's own port pins on TopMetal2 and is mended:
 the signal and clock port pins are drawn on TopMetal1 over their bond pads,
@@ -371,16 +372,13 @@ Function items that are listed and not fixed (design review):
 - No input at the pins brings a core datapath reset into the read engine's
   wait on the model RAM, so the bench's `read_reset` cannot fail on the
   fault it was written for; the reset crossing check stands in (W24).
-- Five mutants survive over all modules in run 102 (25 of 30, against 26):
+- Four mutants survive over all modules in run 106 (26 of 30, the bar):
   release 1.5's three (the scan-out gate, the status lane's local-response
-  select, a lane scheduler rank that needs five clients at once); the core
-  reset synchronizer's second flop without its reset, which only shows when
-  `rst_n` comes while `core_clk` stands still, against the reset sequence
-  of the integration notes; and the register file domain's test-mode reset
-  bypass with its `rst_n` input tied off. Since commit 038b7bb `scan_reset`
-  reads the registers back before the functional `rst_n` and fails on that
-  mutant in a scratch copy (run 104), but sign-off's mutant check has not
-  been run on that commit.
+  select, a lane scheduler rank that needs five clients at once) and the
+  core reset synchronizer's second flop without its reset, which only shows
+  when `rst_n` comes while `core_clk` stands still, against the reset
+  sequence of the integration notes. Four control mutants survive (16 of
+  20), W18's among them. No test covers them.
 
 The chain tracing of the floorplan check runs on the placed layout too, and
 the scan flush of the final netlist covers the chains.
