@@ -1091,3 +1091,13 @@ the run was made from.
      - n/a
      - n/a
      - release_1_6.rst
+   * - 108
+     - f9358c9
+     - CI (.ci/run) alone on a clean clone with an empty home: 6 of 6 steps passed in 1,957 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst

@@ -312,3 +312,22 @@ Run 107: hand-off views
 
 ``make handoff`` in run 106's checkout: every view built and read back,
 0 failed (28 s).
+
+Run 108: CI alone
+=================
+
+``.ci/run`` on a clean clone of commit f9358c9 with an empty home, with
+nothing else running, passed 6 of 6 steps in 1,957 s (32 min 37 s), over
+the 20 minutes aimed at (design review W22)::
+
+  PASS  bench        18 of 18 items passed, 909 s
+          note: the runs took 369 s in all; over 40 s makes gatesim and mutants slow
+  PASS  coverage     3 of 3 items passed, 994 s
+  PASS  mutants      2 of 2 items passed, 1950 s
+  ci-function: passed 1951
+  layout-ci: passed 104
+  6 passed, 0 failed
+
+From the file times of its logs: the simulator's C++ builds of the bench
+took about 9 minutes, the 18 bench entries about 5 (the 64 MHz reset
+sweep last), and the 51 mutant runs about 14, at most 12 side by side.

@@ -309,11 +309,13 @@ result. Build results go under `build/`.
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
-clone with an empty home it took 33 minutes beside a sign-off run (run
-100), over the 20 minutes aimed at; release 1.5's took 20 minutes 48
-seconds alone (run 90). The function lane's bench, coverage and mutants take
-most of it, since the reset sweep and release 1.6's runs brought the bench's
-simulation time from 84 s to 425 s (design review W22).
+clone of f9358c9 with an empty home, alone on the machine, it passed 6 of
+6 steps in 32 minutes 37 seconds (run 108), over the 20 minutes aimed at;
+release 1.5's took 20 minutes 48 seconds (run 90). The function lane is
+the long pole: the simulator's C++ builds of the bench take about 9
+minutes, its runs about 5, and the 51 mutant runs about 14 with 12 side by
+side, since the reset sweep and release 1.6's runs brought the bench's
+simulation time from 84 s to 369 to 431 s (design review W22).
 
 ## Open items
 
@@ -363,9 +365,8 @@ Function items that are listed and not fixed (design review):
   spread staying under T_DCO - T_CORE (2.7 ns at 100 MHz); beyond it a
   sample goes out as zero and counts as an underrun, never stale (W21).
 - The bench's simulation time grew from 84 s to 262 s with the reset sweep
-  and to 425 s with release 1.6's runs. CI took 33 minutes beside a
-  sign-off run (run 100), over the 20 minutes aimed at; no CI run alone was
-  made on release 1.6 (W22).
+  and to about 430 s with release 1.6's runs. CI took 32 minutes 37
+  seconds alone (run 108), over the 20 minutes aimed at (W22).
 - A lane reset puts the core side of its FIFO into reset between
   `core_clk` edges while the core runs; only the phase detector's pop and
   lock logic reads the flags, and it relocks as after any lane stop (W23).
