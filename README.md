@@ -27,10 +27,15 @@ SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF PASS (run 106): 28 checks
 passed, among them the routing check's `top_layer`, which releases 1.0 to
 1.5 failed on the project's own port pins, DRC with the kit's main, extra
 and density rules, LVS, the bench, gate simulation, mutants (26 of 30) and
-every goal; lock, frozen, rebuilt, levels, faults and record had nothing to
-judge in a clean checkout. The project's own checks (reset, reset
-crossing, scan flush, flat timing, floorplan, and the GDS stage's grid
-check) passed on the final layout, with their bad cases failing. `make
+every goal. Lock, frozen, rebuilt, levels, faults and record were not
+applicable: a clean checkout has no lock to compare with (`signoff lock`
+in the working tree passes), and the configuration lists nothing for the
+others. The project's own checks (reset, reset crossing, scan flush, flat
+timing, floorplan, and the GDS stage's grid check) passed on the final
+layout. The bad cases of the reset, scan flush, flat timing and floorplan
+checks failed in the same run, and the grid check's (`make gds-grid-bad`)
+in its checkout afterwards; the reset crossing check has no bad case in
+the build and was seen to fail on release 1.5's RTL (run 93). `make
 handoff` built and read back every view from the final database (run 107:
 0 failed). `tb/pending` is empty.
 
