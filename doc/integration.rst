@@ -116,8 +116,9 @@ skews.
 Reset sequence
 ==============
 
-``rst_n`` resets every domain at once, and each domain leaves reset through
-its own two-flop synchronizer. A power-up goes as follows:
+``rst_n`` resets every domain at once, and each domain leaves reset at the
+second edge of its clock, or the third for the core datapath, the ADC lanes
+and the DAC lane. A power-up goes as follows:
 
 #. Start ``core_clk``, ``ctl_clk`` and both DCOs.
 #. Hold ``rst_n`` low for at least 200 ns with every clock running. If a

@@ -114,8 +114,10 @@ Timing at the pins
 The ADC sample counters start with ``rst_n``. When ``rst_n`` rises at least
 1 ns before a rising edge of a DCO, the value at that lane's pins at the third
 rising edge from there (two edges for the reset synchronizer) is sample 0, and
-the value at each later rising edge is the next sample. A lane reset never
-moves this numbering. A kick sample is launched on a rising edge of
+the value at each later rising edge is the next sample. The lane's own reset is
+released an edge later, so its first capture after ``rst_n`` is sample 1, and
+the first turn start that the core can lock to is that of turn 1. A lane reset
+never moves this numbering. A kick sample is launched on a rising edge of
 ``adca_dco`` and is valid around the next rising edge of ``dac_clk``.
 
 Test pins

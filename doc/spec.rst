@@ -116,8 +116,10 @@ period and is held stable from the request until the acknowledgement.
 Resets
 ======
 
-``rst_n`` asserts the reset of every domain at once. Each domain releases its
-own reset through a reset synchronizer two flops deep. The control lane can
+``rst_n`` asserts the reset of every domain at once. The control lane, the
+register file and the DCO sample counters release it at the second edge of
+their clock, and the core datapath, the ADC lanes and the DAC lane, whose
+synchronizers also take the soft resets, at the third. The control lane can
 also reset, one at a time or together, the core datapath, the ADC A lane, the
 ADC B lane and the DAC lane (the soft reset packet of the interface). A soft
 reset is requested for 64 CTL_CLK cycles (1.28 us), which is longer than
@@ -218,9 +220,10 @@ holds a word with the turn-start bit set. It pops that pair (sample index 0)
 and then pops pairs in step without using them until the pair with sample
 index ``TURN_OFFSET``. There it is *locked*, and that pair is the first of the
 relock turn R, whose number is the turn field of its ADC A word. The hunt
-uses ``TURN_OFFSET`` as copied at the last turn start. A write that lands
-during the hunt reaches the copy at the relock, so the core relocks at the
-old offset, loses lock and relocks at the new one, and ``RELOCKS`` counts
+uses ``TURN_OFFSET`` as copied at the last turn start (0 until the first turn
+start after ``rst_n``; a core datapath reset keeps the copy). A write that
+lands during the hunt reaches the copy at the relock, so the core relocks at
+the old offset, loses lock and relocks at the new one, and ``RELOCKS`` counts
 both. Lock is lost when any of these happens:
 
 - a popped pair has the turn-start bit in exactly one word
