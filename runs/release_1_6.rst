@@ -303,12 +303,12 @@ netlist, the final netlist and the final DEF are byte for byte those of run
 Every figure of ``report.json`` equals run 102's except the mutants (86.7%
 for 83.3%) and the bench's simulation time (431 s). The project's own
 checks passed on the final layout: reset at RTL, synthesis and final
-netlist, reset crossing (41 reset falls checked, 0 off their clock edge),
-scan flush of both chains of 4,528 flops, flat timing, the floorplan check
-and the GDS stage's grid check. The bad cases of the reset, scan flush,
-flat timing and floorplan checks failed in the same run. ``make
-gds-grid-bad``, run afterwards in the same checkout, rejected the GDS with
-one Metal1 fill box at (1000.002, 1000.000) um. The reset crossing check
+netlist, reset crossing (83 reset falls checked in four runs, 0 off their
+clock edge), scan flush of both chains of 4,528 flops, flat timing, the
+floorplan check and the GDS stage's grid check. The bad cases of the
+reset, scan flush, flat timing and floorplan checks failed in the same run.
+``make gds-grid-bad``, run afterwards in the same checkout, rejected the GDS
+with one Metal1 fill box at (1000.002, 1000.000) um. The reset crossing check
 has no bad case in the build; it failed on release 1.5's RTL (run 93).
 
 Run 107: hand-off views
