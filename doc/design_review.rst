@@ -390,10 +390,11 @@ so that they are not lost. The status column says which have a fix.
      - The bench's simulation time grew from 84 s to 262 s with the reset
        sweep, mostly in the 64 MHz bucket 15 window, so sign-off's gate
        simulation and mutants take longer.
-     - Open. CI took 20 minutes 48 seconds alone on release 1.5 (run 90)
-       and 32 minutes 37 seconds alone on release 1.6 (run 108), whose runs
-       bring the simulation time to about 430 s; sign-off's gate simulation
-       ended 81 minutes into run 106. Each reset waits out the 16 turns of
+     - Open. CI took 20 minutes 48 seconds alone on release 1.5 (run 90),
+       32 minutes 37 seconds alone on release 1.6 (run 108), whose runs
+       bring the simulation time to about 430 s, and 40 minutes 3 seconds
+       on release 1.7 (run 112), whose bench runs took 513 s on the same
+       RTL; sign-off's gate simulation ended 96 minutes into run 109. Each reset waits out the 16 turns of
        zero kicks after its relock, so that the next one judges non-zero
        kicks.
    * - W23

@@ -247,16 +247,17 @@ the late and the early view.
 Sign-off status
 ===============
 
-Release 1.6 (commit f9358c9), a respin of every layer on release 1.2's
-floorplan, is signed off: sign-off gave SIGNOFF PASS in run 106 from a
-clean checkout, and ``tb/pending`` is empty. The routing check's
-``top_layer`` passes: the signal and clock port pins stand on TopMetal1
-over their bond pads, and the router lays no signal wire above TopMetal1.
-The tables of this document come from run 106's final layout.
+Release 1.7 (commit 64c3637), which holds release 1.6's logic and its
+respin of every layer on release 1.2's floorplan, is signed off: sign-off
+gave SIGNOFF PASS in run 109 from a clean checkout, and ``tb/pending`` is
+empty. The routing check's ``top_layer`` passes: the signal and clock port
+pins stand on TopMetal1 over their bond pads, and the router lays no signal
+wire above TopMetal1.
+The tables of this document come from run 109's final layout.
 
 .. include:: signoff_status.rst
 
-Four mutants survive over all modules in run 106 (26 of 30, the bar): the
+Four mutants survive over all modules in run 109 (26 of 30, the bar): the
 scan-out gate, the status lane's local-response select, a lane scheduler
 rank that needs five clients at once, and the core reset synchronizer's
 second flop without its reset, which only shows when ``rst_n`` comes while

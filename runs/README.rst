@@ -1101,3 +1101,43 @@ the run was made from.
      - n/a
      - n/a
      - release_1_6.rst
+   * - 109
+     - 64c3637
+     - make signoff --record -j 15 from a clean checkout, 103 min: SIGNOFF PASS, 28 passed, mutants 26 of 30; synthesis netlist, final netlist and DEF byte for byte run 106's; own checks pass and fail their bad cases
+     - +0.266
+     - 0
+     - +0.095
+     - 0
+     - 0 (main, extra and density rules)
+     - 56,901 cells
+     - release_1_7.rst
+   * - 110
+     - 64c3637
+     - make handoff in run 109's checkout, 0 failed; make gds-grid-bad rejects the GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_7.rst
+   * - 111
+     - a514ff6
+     - CI (.ci/run) on a clean clone, started with a bare environment: the function lane passed (2,324 s); the four layout steps failed at once because FLOW_HOME was not set in the call
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_7.rst
+   * - 112
+     - a514ff6
+     - CI (.ci/run) alone on a clean clone with an empty home and the machine's environment: 6 of 6 steps passed in 2,403 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_7.rst

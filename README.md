@@ -11,46 +11,44 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout of release 1.6](runs/routed_1_6.png)
+![Routed layout of release 1.7](runs/routed_1_6.png)
 
-The picture is the final layout of release 1.6 (run 102 of
-[runs/](runs/README.rst), `make routed-picture`; run 106 gives the same
-DEF): a 2465 um square die with
-its pad ring, the six SRAMs in the core, the process monitor keep-out in the
-north-east corner and 42 spare clusters over the core, all unused.
+The picture is the final layout of releases 1.6 and 1.7 (run 102 of
+[runs/](runs/README.rst), `make routed-picture`; runs 106 and 109 give the
+same DEF): a 2465 um square die with its pad ring, the six SRAMs in the
+core, the process monitor keep-out in the north-east corner and 42 spare
+clusters over the core, all unused.
 
 ## Status
 
-Release 1.6 (commit f9358c9) is signed off. It is a respin of every layer
-on release 1.2's floorplan. From a clean checkout, `make signoff
-SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF PASS (run 106): 28 checks
-passed, among them the routing check's `top_layer`, which releases 1.0 to
-1.5 failed on the project's own port pins, DRC with the kit's main, extra
-and density rules, LVS, the bench, gate simulation, mutants (26 of 30) and
-every goal. Lock, frozen, rebuilt, levels, faults and record were not
-applicable: a clean checkout has no lock to compare with (`signoff lock`
-in the working tree passes), and the configuration lists nothing for the
-others. The project's own checks (reset, reset crossing, scan flush, flat
+Release 1.7 (commit 64c3637) is signed off. It holds release 1.6's logic
+and layout, a respin of every layer on release 1.2's floorplan. From a
+clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF
+PASS (run 109): 28 checks passed, among them the routing check's
+`top_layer`, which releases 1.0 to 1.5 failed on the project's own port
+pins, DRC with the kit's main, extra and density rules, LVS, the bench,
+gate simulation, mutants (26 of 30) and every goal. Lock, frozen, rebuilt,
+levels, faults and record were not applicable: a clean checkout has no
+lock to compare with (`signoff lock` in the working tree passes), and the
+configuration lists nothing for the others. The project's own checks (reset, reset crossing, scan flush, flat
 timing, floorplan, and the GDS stage's grid check) passed on the final
 layout. The bad cases of the reset, scan flush, flat timing and floorplan
 checks failed in the same run, and the grid check's (`make gds-grid-bad`)
 in its checkout afterwards; the reset crossing check has no bad case in
 the build and was seen to fail on release 1.5's RTL (run 93). `make
-handoff` built and read back every view from the final database (run 107:
+handoff` built and read back every view from the final database (run 110:
 0 failed). `tb/pending` is empty.
 
-Commit f9358c9 differs from b23a34d, whose sign-off (run 102) failed on the
-mutant check alone with 25 of 30, only in the bench's `scan_reset` run and
-in records: the RTL, constraints and flow are the same, and run 106's final
-DEF and netlist are byte for byte run 102's. Releases 1.0 to 1.5 gave
-SIGNOFF OPEN on the routing row, which came from the port pins on TopMetal2
-(runs 24, 39, 51, 62, 74 and 86).
+The synthesis netlist, final netlist and final DEF of run 109 are byte for
+byte those of release 1.6 (run 106), and its GDS holds the same shapes.
+Releases 1.0 to 1.5 gave SIGNOFF OPEN on the routing row, which came from
+the port pins on TopMetal2 (runs 24, 39, 51, 62, 74 and 86).
 
 ## Targets and results
 
-Every figure is from run 106 (commit f9358c9), at the slow corner unless the
-row says otherwise. Run 102 (commit b23a34d) gave the same figures on the
-same layout, except the mutants.
+Every figure is from run 109 (commit 64c3637), at the slow corner unless the
+row says otherwise. Runs 102 and 106 gave the same figures on the same
+layout, except the mutants in run 102.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
@@ -79,9 +77,21 @@ same layout, except the mutants.
 | Density, every layer | the kit's global and windowed limits | every window within limits; Activ 36.3% and GatPoly 16.3% on release 1.5's GDS (run 84), not measured again | sign-off DRC |
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 106 with the same values as run 102. The records of every run are in [runs/](runs/README.rst), and
+run 109 with the same values as runs 102 and 106. The records of every run
+are in [runs/](runs/README.rst),
 [runs/release_1_6.rst](runs/release_1_6.rst) compares release 1.6 with
-release 1.5 figure by figure.
+release 1.5 figure by figure, and
+[runs/release_1_7.rst](runs/release_1_7.rst) holds release 1.7's runs.
+
+## Release 1.7
+
+Release 1.7 is commit **64c3637**, with release 1.6's logic and layout.
+Every RTL file holds one module or a package: `reset_request_sync` stands
+in `rtl/reset_request_sync.sv`. The specification, the interface and the
+integration notes give the third clock edge at which the core datapath,
+ADC lane and DAC lane resets leave after `rst_n`, so that a lane's first
+capture is sample 1, and the `TURN_OFFSET` that the hunt uses before the
+first turn start. Its record is [runs/release_1_7.rst](runs/release_1_7.rst).
 
 ## Release 1.6
 
@@ -271,7 +281,7 @@ the layout and the sign-off record (SIGNOFF OPEN on the routing row
 0.34 ns, 95.6 mW), run 25 the hand-off views, and run 26 the sign-off run
 with the release bars (see [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-## Rebuilding releases 1.0 to 1.6
+## Rebuilding releases 1.0 to 1.7
 
 Each release is rebuilt from its own release commit in a clean checkout with
 an empty `build/`. This is not part of CI.
@@ -285,6 +295,7 @@ an empty `build/`. This is not part of CI.
 | 1.4 | c18ca7c | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and `make drc-extra` | runs 74, 76 and 78 |
 | 1.5 | 84e3337 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 86 and 88 |
 | 1.6 | f9358c9 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 106 and 107 |
+| 1.7 | 64c3637 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 109 and 110 |
 
 ## Documents
 
@@ -314,17 +325,20 @@ result. Build results go under `build/`.
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
-clone of f9358c9 with an empty home, alone on the machine, it passed 6 of
-6 steps in 32 minutes 37 seconds (run 108), over the 20 minutes aimed at;
-release 1.5's took 20 minutes 48 seconds (run 90). The function lane is
-the long pole: the simulator's C++ builds of the bench take about 9
-minutes, its runs about 5, and the 51 mutant runs about 14 with 12 side by
-side, since the reset sweep and release 1.6's runs brought the bench's
-simulation time from 84 s to 369 to 431 s (design review W22).
+clone of release 1.7's records (a514ff6) with an empty home, alone on the
+machine, it passed 6 of 6 steps in 40 minutes 3 seconds (run 112), and on
+release 1.6 in 32 minutes 37 seconds (run 108), both over the 20 minutes
+aimed at; release 1.5's took 20 minutes 48 seconds (run 90). The function
+lane is the long pole. In run 108 the simulator's C++ builds of the bench
+took about 9 minutes, its runs about 5, and the 51 mutant runs about 14
+with 12 side by side, since the reset sweep and release 1.6's runs brought
+the bench's simulation time from 84 s to 369 to 431 s (design review W22).
+In run 112 the same RTL and bench gave 513 s of simulation, and the bench
+check ended after 1,132 s and the mutant check after 2,395 s.
 
 ## Open items
 
-`tb/pending` is empty: nothing that sign-off judges is unmet in run 106.
+`tb/pending` is empty: nothing that sign-off judges is unmet in run 109.
 The routing check's `top_layer` row, which every release from 1.0 to 1.5
 carried, came from the project's own port pins on TopMetal2 and is mended:
 the signal and clock port pins are drawn on TopMetal1 over their bond pads,
@@ -371,14 +385,15 @@ Function items that are listed and not fixed (design review):
   sample goes out as zero and counts as an underrun, never stale (W21).
 - The bench's simulation time grew from 84 s to 262 s with the reset sweep
   and to about 430 s with release 1.6's runs. CI took 32 minutes 37
-  seconds alone (run 108), over the 20 minutes aimed at (W22).
+  seconds alone on release 1.6 (run 108) and 40 minutes 3 seconds on
+  release 1.7 (run 112), over the 20 minutes aimed at (W22).
 - A lane reset puts the core side of its FIFO into reset between
   `core_clk` edges while the core runs; only the phase detector's pop and
   lock logic reads the flags, and it relocks as after any lane stop (W23).
 - No input at the pins brings a core datapath reset into the read engine's
   wait on the model RAM, so the bench's `read_reset` cannot fail on the
   fault it was written for; the reset crossing check stands in (W24).
-- Four mutants survive over all modules in run 106 (26 of 30, the bar):
+- Four mutants survive over all modules in run 109 (26 of 30, the bar):
   release 1.5's three (the scan-out gate, the status lane's local-response
   select, a lane scheduler rank that needs five clients at once) and the
   core reset synchronizer's second flop without its reset, which only shows
