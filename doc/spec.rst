@@ -1388,8 +1388,11 @@ Power grid
 
 The core ring and straps use TopMetal1 and TopMetal2, fed only from the
 core supply pads. The kit's technology LEF makes TopMetal1 vertical and
-TopMetal2 horizontal, and the grid follows it. TopMetal1 straps are 4 um on
-a 120 um pitch and TopMetal2 straps 10 um on a 120 um pitch. Metal5 straps
+TopMetal2 horizontal, and the grid follows it. The VDD and VSS rings are
+10 um wide on both layers and stand 5 um apart, because the kit asks for
+5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+(its recommended rule TM2.bR). TopMetal1 straps are 4 um on a 120 um pitch
+and TopMetal2 straps 10 um on a 120 um pitch. Metal5 straps
 (3 um on a 20 um pitch) cross each SRAM's Metal4 supply pins, and Metal1
 follows the rows. Signals route on Metal1 to TopMetal1; TopMetal2 carries
 supply only, and its straps may cross the keep-out.
