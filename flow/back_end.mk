@@ -10,7 +10,7 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 # Tree settings of the place-and-route tool, if tools/ gives any
 export CTS_ARGS
 
-.PHONY: cts route finish gds back-end clock-report eco eco-gds gds-grid-bad clean-back-end
+.PHONY: cts route finish gds back-end clock-report eco eco-gds gds-grid-bad gds-topmetal2-bad clean-back-end
 
 # The back-end stages run on 8 threads. The setting is private so that a
 # rebuild of the placed design keeps its own.
@@ -38,10 +38,12 @@ $(BUILD)/final.odb $(BUILD)/final.def &: flow/finish.tcl tools/route_checks.tcl 
 # ring and its TopMetal fill. The kit's Activ fill is left out, since it
 # covers cells, and its metal fill, which is too sparse in the core.
 # The grid check then holds every shape outside the kit's cells to the 5 nm
-# grid, since sign-off's DRC leaves the kit's grid rules out. A GDS that
-# fails it is deleted.
+# grid, since sign-off's DRC leaves the kit's grid rules out. The TopMetal2
+# check holds 5 um beside every TopMetal2 line wider than 5 um over a run of
+# more than 50 um, since the kit's TM2.bR finds no such pair here. A GDS that
+# fails either is deleted.
 die_size = $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$$(2) / units; exit}' $(1))
-GDS_SCRIPTS := flow/gds.py flow/gds_views.py flow/gds_grid.py
+GDS_SCRIPTS := flow/gds.py flow/gds_views.py flow/gds_grid.py flow/gds_topmetal2.py
 
 # gds_from_def PATH (without .def)
 define gds_from_def
@@ -52,6 +54,7 @@ define gds_from_def
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(1).gds $(1)_sealed.gds
 	rm -f $(1)_cells.gds $(1)_sealed.gds
 	$(PYTHON_EXE) flow/gds_grid.py --gds $(1).gds
+	$(PYTHON_EXE) flow/gds_topmetal2.py --gds $(1).gds
 endef
 
 $(BUILD)/%.gds: $(GDS_SCRIPTS) $(BUILD)/%.def
@@ -66,6 +69,15 @@ gds-grid-bad: $(BUILD)/eco.gds
 	fi
 	grep "gds grid: .* off the 5 nm grid; first: Metal1 fill (8/22) in cell $(DESIGN) at (1000.002, 1000.000) um" \
 	  $(BUILD)/gds_grid_bad.log
+
+# The TopMetal2 check must stop on two 10 um bars 4 um apart over 100 um,
+# which it adds to its own copy of the final GDS between two straps.
+gds-topmetal2-bad: $(BUILD)/eco.gds
+	if $(PYTHON_EXE) flow/gds_topmetal2.py --gds $< --add-box 1000 610 1100 620 --add-box 1000 624 1100 634 \
+	    > $(BUILD)/gds_topmetal2_bad.log 2>&1; then \
+	  echo "TopMetal2 check passed two wide bars 4 um apart"; exit 1; \
+	fi
+	grep "gds topmetal2: 4.00 um over 100.0 um at (1050.00, 622.00) in $(DESIGN)" $(BUILD)/gds_topmetal2_bad.log
 
 # Insertion, skew and lane skew at each corner
 $(BUILD)/final_clocks_%.rpt: flow/clock_report.tcl $(FLOW_COMMON) $(BUILD)/final.odb
@@ -95,4 +107,5 @@ clean-back-end:
 	rm -f $(BUILD)/{cts,route,final,eco_shift,eco}.{odb,def} $(BUILD)/{final,eco}.gds $(BUILD)/{final,eco_shift,eco}.{v,spef} \
 	  $(BUILD)/{cts,cts_hold_shift,cts_hold_func,route,finish,eco_shift,eco,final_clocks_slow,final_clocks_fast}.log \
 	  $(BUILD)/*_timing.rpt $(BUILD)/final_clocks_*.rpt $(BUILD)/cts_tree.rpt \
-	  $(BUILD)/route_{congestion,drc,antennas}.rpt $(BUILD)/final_{drc,antennas}.rpt $(BUILD)/gds_grid_bad.log
+	  $(BUILD)/route_{congestion,drc,antennas}.rpt $(BUILD)/final_{drc,antennas}.rpt $(BUILD)/gds_grid_bad.log \
+	  $(BUILD)/gds_topmetal2_bad.log

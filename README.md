@@ -321,6 +321,7 @@ result. Build results go under `build/`.
 | `make handoff` | the hand-off views in `build/cbfb_chip/handoff/` from the final database (GDS, LEF abstract, Liberty models at the three corners, each in a session of its own, netlist, SPEF, SDC of both modes), each then read back in a session of its own; `make handoff-bad` shows that the read-back rejects a cut LEF and a missing cell |
 | `make signoff` | synthesis to the final GDS, then the sign-off command and the project's own checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make gds-grid-bad` | the GDS stage's grid check on a copy of the final GDS with one Metal1 fill box 2 nm off the 5 nm grid, which it must reject |
+| `make gds-topmetal2-bad` | the GDS stage's TopMetal2 check on a copy of the final GDS with two 10 um bars 4 um apart over 100 um, which it must reject |
 | `make routed-picture` | the picture of the final layout (`runs/routed_1_6.png`) |
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
