@@ -418,6 +418,19 @@ so that they are not lost. The status column says which have a fix.
        the bench that fails every soft reset falling between two edges of
        its domain's clock: release 1.5 fails it on every soft reset, and
        release 1.6 passes it.
+   * - W25
+     - The core supply rings of releases 1.0 to 1.7 stood 4 um apart. On
+       TopMetal2 their south and north sides run side by side for 1,777 um
+       and 1,311 um, and the kit's recommended rule TM2.bR asks for 5 um
+       beside a TopMetal2 line wider than 5 um over a run of more than
+       50 um. Sign-off's DRC runs TM2.bR, but the rule measures TopMetal2
+       against its own wide part, and the separation check of KLayout
+       0.30.8 finds nothing between a layer and a part of itself, so the
+       kit's TopMetal2 table passed release 1.7's GDS.
+     - Fixed in release 1.8. The rings stand 5 um apart, and the GDS stage
+       ends with its own TopMetal2 check, which found both places on
+       release 1.7's GDS and passes release 1.8's. ``make
+       gds-topmetal2-bad`` shows it stop on two 10 um bars 4 um apart.
 
 Release 1.2 plan
 ================

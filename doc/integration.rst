@@ -247,17 +247,17 @@ the late and the early view.
 Sign-off status
 ===============
 
-Release 1.7 (commit 64c3637), which holds release 1.6's logic and its
-respin of every layer on release 1.2's floorplan, is signed off: sign-off
-gave SIGNOFF PASS in run 109 from a clean checkout, and ``tb/pending`` is
-empty. The routing check's ``top_layer`` passes: the signal and clock port
+Release 1.8 (commit c4319f8), which holds release 1.6's logic and lays out
+every layer again on release 1.2's floorplan with the core supply rings
+5 um apart, is signed off: sign-off gave SIGNOFF PASS in run 114 from a
+clean checkout, and ``tb/pending`` is empty. The routing check's ``top_layer`` passes: the signal and clock port
 pins stand on TopMetal1 over their bond pads, and the router lays no signal
 wire above TopMetal1.
-The tables of this document come from run 109's final layout.
+The tables of this document come from run 114's final layout.
 
 .. include:: signoff_status.rst
 
-Four mutants survive over all modules in run 109 (26 of 30, the bar): the
+Four mutants survive over all modules in run 114 (26 of 30, the bar): the
 scan-out gate, the status lane's local-response select, a lane scheduler
 rank that needs five clients at once, and the core reset synchronizer's
 second flop without its reset, which only shows when ``rst_n`` comes while
@@ -275,6 +275,11 @@ hold 2,312 Metal1 pin vertices off that grid, which the kit's grid table
 reports on those cells alone as well. The kit's recommended Pad.d1R marks
 the kit's I/O cells' own Activ 8.14 um and 10.97 um from the bond pad
 openings (design review W19). Sign-off does not count it.
+
+The core supply rings keep the kit's recommended 5 um beside a TopMetal2
+line wider than 5 um over a run of more than 50 um (TM2.bR). Sign-off's
+deck runs that rule but finds no pair of TopMetal2 lines with it, so the
+GDS stage holds it with a TopMetal2 check of its own (design review W25).
 
 Generated tables
 ================

@@ -1141,3 +1141,33 @@ the run was made from.
      - n/a
      - n/a
      - release_1_7.rst
+   * - 113
+     - 499db32, 428889b
+     - make eco-gds in working checkouts of release 1.7's layout and of the rings 5 um apart: the kit's TopMetal2 table passes both; the own TopMetal2 check finds release 1.7's two places at 4.00 um and passes the new rings
+     - +0.251 / +0.253 (ECO stage)
+     - 0
+     - +0.127 (ECO stage, fast)
+     - 0
+     - 0 (router); TM2.bR 2 / 0 (own check)
+     - 56,901 cells
+     - release_1_8.rst
+   * - 114
+     - c4319f8
+     - make signoff --record -j 15 from a clean checkout, 104 min: SIGNOFF PASS, 28 passed, mutants 26 of 30; synthesis netlist release 1.7's, placement unchanged; own checks pass and fail their bad cases
+     - +0.336
+     - 0
+     - +0.098
+     - 0
+     - 0 (main, extra and density rules); own TopMetal2 check met
+     - 56,901 cells
+     - release_1_8.rst
+   * - 115
+     - c4319f8
+     - make handoff in run 114's checkout, 0 failed; make gds-grid-bad and make gds-topmetal2-bad reject their GDS copies; make check-floorplan passes; integration tables from run 114
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_8.rst

@@ -2,20 +2,20 @@ name,figure,value
 cbfb_chip,bench_kick_latency_cycles,62
 cbfb_chip,bench_ramp_kick_latency_cycles,62.51
 cbfb_chip,bench_update_cycles,237
-cbfb_chip,cell_area_um2,1.2166e+06
+cbfb_chip,cell_area_um2,1.21763e+06
 cbfb_chip,core_area_um2,3.03386e+06
-cbfb_chip,core_power_mw,37.2553
+cbfb_chip,core_power_mw,37.4636
 cbfb_chip,die_area_um2,6.07622e+06
 cbfb_chip,excepted_endpoints,1294
 cbfb_chip,exceptions,30
-cbfb_chip,hold_slack_ns,0.094792
+cbfb_chip,hold_slack_ns,0.0982
 cbfb_chip,max_delays_ns,44.2727
 cbfb_chip,period_ns,7.2727
-cbfb_chip,power_mw,66.4906
-cbfb_chip,setup_slack_ns,0.266167
+cbfb_chip,power_mw,66.699
+cbfb_chip,setup_slack_ns,0.335985
 cbfb_chip,synth_cells,56901
 cbfb_chip,timed_endpoints,64339
-cbfb_chip,wire_length_um,3.9515e+06
+cbfb_chip,wire_length_um,3.95795e+06
 cbfb_chip-eco2,bench_kick_latency_cycles,64
 cbfb_chip-eco2,bench_ramp_kick_latency_cycles,63.93
 cbfb_chip-eco2,bench_update_cycles,237

@@ -11,44 +11,46 @@ kick samples to the DAC. The core runs at 137.5 MHz. Configuration arrives in
 packets on a 4-bit DDR control lane and readback leaves on a 4-bit status
 lane.
 
-![Routed layout of release 1.7](runs/routed_1_6.png)
+![Routed layout of release 1.8](runs/routed_1_8.png)
 
-The picture is the final layout of releases 1.6 and 1.7 (run 102 of
-[runs/](runs/README.rst), `make routed-picture`; runs 106 and 109 give the
-same DEF): a 2465 um square die with its pad ring, the six SRAMs in the
+The picture is the final layout of release 1.8 (run 114 of
+[runs/](runs/README.rst), `make routed-picture`): a 2465 um square die with its pad ring, the six SRAMs in the
 core, the process monitor keep-out in the north-east corner and 42 spare
 clusters over the core, all unused.
 
 ## Status
 
-Release 1.7 (commit 64c3637) is signed off. It holds release 1.6's logic
-and layout, a respin of every layer on release 1.2's floorplan. From a
-clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF
-PASS (run 109): 28 checks passed, among them the routing check's
+Release 1.8 (commit c4319f8) is signed off. It holds release 1.6's logic on
+release 1.2's floorplan, with the core supply rings 5 um apart instead of
+4 um, and lays out every layer again. From a clean checkout, `make signoff
+SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF PASS (run 114): 28 checks
+passed, among them the routing check's
 `top_layer`, which releases 1.0 to 1.5 failed on the project's own port
 pins, DRC with the kit's main, extra and density rules, LVS, the bench,
 gate simulation, mutants (26 of 30) and every goal. Lock, frozen, rebuilt,
 levels, faults and record were not applicable: a clean checkout has no
 lock to compare with (`signoff lock` in the working tree passes), and the
-configuration lists nothing for the others. The project's own checks (reset, reset crossing, scan flush, flat
-timing, floorplan, and the GDS stage's grid check) passed on the final
-layout. The bad cases of the reset, scan flush, flat timing and floorplan
-checks failed in the same run, and the grid check's (`make gds-grid-bad`)
-in its checkout afterwards; the reset crossing check has no bad case in
-the build and was seen to fail on release 1.5's RTL (run 93). `make
-handoff` built and read back every view from the final database (run 110:
-0 failed). `tb/pending` is empty.
+configuration lists nothing for the others. The project's own checks
+(reset, reset crossing, scan flush, flat timing, floorplan, and the GDS
+stage's grid and TopMetal2 checks) passed on the final layout. The bad
+cases of the reset, scan flush, flat timing and floorplan checks failed in
+the same run, and those of the grid and TopMetal2 checks (`make
+gds-grid-bad`, `make gds-topmetal2-bad`) in its checkout afterwards; the
+reset crossing check has no bad case in the build and was seen to fail on
+release 1.5's RTL (run 93). `make handoff` built and read back every view
+from the final database (run 115: 0 failed). `tb/pending` is empty.
 
-The synthesis netlist, final netlist and final DEF of run 109 are byte for
-byte those of release 1.6 (run 106), and its GDS holds the same shapes.
+The synthesis netlist of run 114 is byte for byte that of releases 1.6 and
+1.7, and placement is unchanged. The clock trees, routing and fill differ.
 Releases 1.0 to 1.5 gave SIGNOFF OPEN on the routing row, which came from
 the port pins on TopMetal2 (runs 24, 39, 51, 62, 74 and 86).
 
 ## Targets and results
 
-Every figure is from run 109 (commit 64c3637), at the slow corner unless the
-row says otherwise. Runs 102 and 106 gave the same figures on the same
-layout, except the mutants in run 102.
+Every figure is from run 114 (commit c4319f8), at the slow corner unless the
+row says otherwise, or from run 115 in the same checkout where the row says
+so. The bench gave the same figures as in release 1.7, on the same RTL and
+bench.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
@@ -57,31 +59,51 @@ layout, except the mutants in run 102.
 | Relock after a one-lane event | locked within 3 turns of the later DCO, one relock, at most one reload a lane, kicks exact from the relock on | 0.00 to 1.75 turns in 84 events and 64 ADC A moves at 100 and 64 MHz and 48 random events; one relock and at most one reload each, with the DCOs' phase offset and jitter | sign-off bench, runs `lane_events`, `lane_random` |
 | No stale DAC sample after a core datapath reset, a DAC lane reset or an ADC A move | exact or zero, zeros counted as underruns | 654 resets over the kick writer's turn at both rates, DAC lane resets at kick samples 8, 48 and 100 and one with the lane disabled, every move forward and back | sign-off bench, runs `core_reset_sweep`, `dac_reset`, `lane_events`, `lane_random` |
 | No reload on a locked ramp from 100 to 64 MHz | no reload, no relock | both reload counters 0, `RELOCKS` unchanged, with the DCOs' jitter | sign-off bench, run `ramp` |
-| Setup, every mode and corner | no negative slack | +0.266 ns (func, slow; +0.221 ns in release 1.5), TNS 0 | sign-off |
-| Hold, every mode and corner | no negative slack | +0.095 ns (shift and func, fast; +0.077 ns in release 1.5) | sign-off |
-| Port skew of the source clocks' port registers | within 0.6 ns | 0.444 ns worst (CORE in shift), 0.218 ns ADC A, 0.275 ns ADC B | sign-off |
-| ADC lane spread per transition | within 0.6 ns | 0.015 ns (ADC A), 0.027 ns (ADC B) | own flat timing check |
-| Output skew at the pads | within 0.8 ns | DAC clock at most 0.531 ns after its data, status data at most 0.440 ns after its clock | own flat timing check |
-| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.459 ns and 0.403 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
-| Static IR drop per rail | within 3% | 0.49% | sign-off |
-| Core power of the workload | goal at most 48.0 mW | 37.26 mW (typical corner; 37.94 mW in release 1.5) | sign-off goal |
-| Power of the workload | reported | 66.49 mW (typical corner), of which 29.24 mW in the pads | sign-off |
+| Setup, every mode and corner | no negative slack | +0.336 ns (func, slow; +0.266 ns in release 1.7), TNS 0 | sign-off |
+| Hold, every mode and corner | no negative slack | +0.098 ns (shift, fast; +0.095 ns in release 1.7) | sign-off |
+| Port skew of the source clocks' port registers | sign-off's bound per clock: 0.5 ns for ADC A and B, 0.6 ns for CTL_CLK, 1.2 ns for CORE in shift | 0.502 ns worst (CORE in shift), 0.240 ns ADC A, 0.265 ns ADC B, 0.102 ns CTL_CLK | sign-off |
+| ADC lane spread per transition | within 0.6 ns | 0.022 ns (ADC A), 0.023 ns (ADC B) | own flat timing check |
+| Output skew at the pads | within 0.8 ns | DAC clock at most 0.518 ns after its data, status data at most 0.443 ns after its clock | own flat timing check |
+| CORE insertion and skew | at most 3.5 ns, within 0.6 ns | 2.278 ns and 0.400 ns, to every CORE register and SRAM clock pin, gated ones and the spare flops included | own flat timing check |
+| Static IR drop per rail | within 3% | 0.52% (VDD), 0.49% (VSS) | sign-off |
+| Core power of the workload | goal at most 48.0 mW | 37.46 mW (typical corner; 37.26 mW in release 1.7) | sign-off goal |
+| Power of the workload | reported | 66.70 mW (typical corner), of which 29.24 mW in the pads | sign-off |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.7% of branches | sign-off |
-| Mutants caught | 26 of 30 | 26 of 30, 16 of 20 in control (25 of 30 in run 102, before `scan_reset` read the register file back in test mode) | sign-off |
+| Mutants caught | 26 of 30 | 26 of 30, 16 of 20 in control, the same survivors as in release 1.7 | sign-off |
 | Cells | planned 31,000, ceiling 62,000 | 56,901 cells after synthesis, 53,908 logic cells, 9,056 registers | sign-off |
-| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.6% at the start by the floorplan script, 52.3% by the floorplan check; 59.5% after routing | own floorplan check |
+| Utilization of the core outside the keep-out | 53% at the start, within 1.5 points | 53.6% at the start by the floorplan script, 52.5% by the floorplan check (run 115); 59.5% after routing | own floorplan check |
 | Die area | at most 6,250,000 um2 | 6,076,225 um2 (2465 um square, held from release 1.2) | sign-off goal |
 | DRC | clean, with the kit's main, extra and density rules | clean | sign-off |
+| TopMetal2 beside wide lines | 5 um beside a line wider than 5 um over a run of more than 50 um (the kit's TM2.bR) | met, at 216 wide lines; release 1.7 broke it in 2 places, 4.00 um over 1,777 um and 1,311 um (run 113) | own TopMetal2 check, which stands in for the kit's TM2.bR |
 | Shapes on the 5 nm grid | every shape that the GDS stage writes | every one; the kit's grid table finds 2,312 Metal1 pin vertices inside the kit's own cells (run 87) | own grid check, which stands in for the kit's grid table |
 | LVS | clean | clean, 26 of 26 | sign-off |
 | Density, every layer | the kit's global and windowed limits | every window within limits; Activ 36.3% and GatPoly 16.3% on release 1.5's GDS (run 84), not measured again | sign-off DRC |
 
 Sign-off's own record of the main figures is `runs/signoff.csv`, renewed by
-run 109 with the same values as runs 102 and 106. The records of every run
+run 114. The records of every run
 are in [runs/](runs/README.rst),
 [runs/release_1_6.rst](runs/release_1_6.rst) compares release 1.6 with
 release 1.5 figure by figure, and
-[runs/release_1_7.rst](runs/release_1_7.rst) holds release 1.7's runs.
+[runs/release_1_7.rst](runs/release_1_7.rst) and
+[runs/release_1_8.rst](runs/release_1_8.rst) hold the runs of releases 1.7
+and 1.8.
+
+## Release 1.8
+
+Release 1.8 is commit **c4319f8**, with release 1.6's logic and a new
+layout on release 1.2's floorplan. Its record is
+[runs/release_1_8.rst](runs/release_1_8.rst).
+
+- The core supply rings stand 5 um apart, so their TopMetal2 sides keep the
+  kit's recommended 5 um beside a line wider than 5 um over a run of more
+  than 50 um (TM2.bR). In releases 1.0 to 1.7 they stood 4 um apart, on
+  runs of 1,777 um on the south side and 1,311 um on the north side
+  (design review W25). Placement is unchanged, and the clock trees, routing
+  and fill are laid again.
+- The GDS stage ends with a TopMetal2 check of its own that holds the rule,
+  because the kit's TM2.bR, which sign-off's DRC runs, finds no pair of
+  TopMetal2 lines here. `make gds-topmetal2-bad` shows it stop on two
+  10 um bars 4 um apart.
 
 ## Release 1.7
 
@@ -281,7 +303,7 @@ the layout and the sign-off record (SIGNOFF OPEN on the routing row
 0.34 ns, 95.6 mW), run 25 the hand-off views, and run 26 the sign-off run
 with the release bars (see [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-## Rebuilding releases 1.0 to 1.7
+## Rebuilding releases 1.0 to 1.8
 
 Each release is rebuilt from its own release commit in a clean checkout with
 an empty `build/`. This is not part of CI.
@@ -296,6 +318,7 @@ an empty `build/`. This is not part of CI.
 | 1.5 | 84e3337 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 86 and 88 |
 | 1.6 | f9358c9 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 106 and 107 |
 | 1.7 | 64c3637 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 109 and 110 |
+| 1.8 | c4319f8 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` | runs 114 and 115 |
 
 ## Documents
 
@@ -339,7 +362,7 @@ check ended after 1,132 s and the mutant check after 2,395 s.
 
 ## Open items
 
-`tb/pending` is empty: nothing that sign-off judges is unmet in run 109.
+`tb/pending` is empty: nothing that sign-off judges is unmet in run 114.
 The routing check's `top_layer` row, which every release from 1.0 to 1.5
 carried, came from the project's own port pins on TopMetal2 and is mended:
 the signal and clock port pins are drawn on TopMetal1 over their bond pads,
@@ -352,6 +375,17 @@ stops with the layer and place of the first one off it and deletes the GDS.
 The kit's grid table finds 2,312 Metal1 pin vertices off the grid inside
 the kit's single-port SRAM and output pad cells, the same markers as on
 those cells alone ([runs/gds_fill.rst](runs/gds_fill.rst)).
+
+Sign-off's DRC runs the kit's recommended rule TM2.bR (5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um), but the rule
+measures TopMetal2 against its own wide part, and KLayout 0.30.8's
+separation check finds nothing between a layer and a part of itself. The
+kit's TopMetal2 table passed release 1.7's rings 4 um apart, and a test
+layout of two 10 um bars 4 um apart (run 113). The GDS stage's own
+TopMetal2 check (`flow/gds_topmetal2.py`) therefore stands in for it: the
+stage stops on any TopMetal2 shape under 5 um from a wide line over such a
+run and deletes the GDS. No other rule of the kit's deck was tested in this
+way.
 
 The kit's recommended rule Pad.d1R marks the kit's I/O cells' own Activ
 8.14 um (83 markers) and 10.97 um (34) from the bond pad openings, against
@@ -394,7 +428,7 @@ Function items that are listed and not fixed (design review):
 - No input at the pins brings a core datapath reset into the read engine's
   wait on the model RAM, so the bench's `read_reset` cannot fail on the
   fault it was written for; the reset crossing check stands in (W24).
-- Four mutants survive over all modules in run 109 (26 of 30, the bar):
+- Four mutants survive over all modules in run 114 (26 of 30, the bar):
   release 1.5's three (the scan-out gate, the status lane's local-response
   select, a lane scheduler rank that needs five clients at once) and the
   core reset synchronizer's second flop without its reset, which only shows
