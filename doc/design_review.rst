@@ -394,7 +394,8 @@ so that they are not lost. The status column says which have a fix.
        32 minutes 37 seconds alone on release 1.6 (run 108), whose runs
        bring the simulation time to about 430 s, and 40 minutes 3 seconds
        on release 1.7 (run 112), whose bench runs took 513 s on the same
-       RTL; sign-off's gate simulation ended 96 minutes into run 109. Each reset waits out the 16 turns of
+       RTL, and 33 minutes 29 seconds on release 1.8 (run 116), with 454 s;
+       sign-off's gate simulation ended 96 minutes into runs 109 and 114. Each reset waits out the 16 turns of
        zero kicks after its relock, so that the next one judges non-zero
        kicks.
    * - W23

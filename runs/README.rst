@@ -1171,3 +1171,13 @@ the run was made from.
      - n/a
      - n/a
      - release_1_8.rst
+   * - 116
+     - 44a2531
+     - CI (.ci/run) alone on a clean clone with an empty home: 6 of 6 steps passed in 2,009 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_8.rst

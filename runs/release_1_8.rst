@@ -137,8 +137,27 @@ utilization of 52.5%. ``make integration-tables RUN=114`` renewed the
 generated tables of the integration notes, and ``make routed-picture``
 drew ``runs/routed_1_8.png``.
 
+Run 116: CI
+===========
+
+``.ci/run`` alone on a clean clone of the records commit 44a2531, with an
+empty home and the machine's environment, passed 6 of 6 steps in 2,009 s
+(33 minutes 29 seconds), over the 20 minutes aimed at (design review W22)::
+
+  ci-function: passed 2003
+  ci-model: passed 2
+  layout-ci: passed 112
+  check-floorplan-bad: passed 0
+  equiv-placed: passed 27
+  ci-early: passed 84
+  6 passed, 0 failed
+
+The bench's runs took 454 s, the bench check ended at 924 s and the mutant
+check at 2,002 s. The commit differs from the release commit only in
+records and documents.
+
 Not run
 =======
 
-CI was not run on the release commit in this record. No rule of the kit's
-deck other than TM2.bR was tested for pairs that it cannot see.
+No rule of the kit's deck other than TM2.bR was tested for pairs that it
+cannot see.

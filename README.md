@@ -14,9 +14,9 @@ lane.
 ![Routed layout of release 1.8](runs/routed_1_8.png)
 
 The picture is the final layout of release 1.8 (run 114 of
-[runs/](runs/README.rst), `make routed-picture`): a 2465 um square die with its pad ring, the six SRAMs in the
-core, the process monitor keep-out in the north-east corner and 42 spare
-clusters over the core, all unused.
+[runs/](runs/README.rst), `make routed-picture`): a 2465 um square die
+with its pad ring, the six SRAMs in the core, the process monitor keep-out
+in the north-east corner and 42 spare clusters over the core, all unused.
 
 ## Status
 
@@ -24,9 +24,8 @@ Release 1.8 (commit c4319f8) is signed off. It holds release 1.6's logic on
 release 1.2's floorplan, with the core supply rings 5 um apart instead of
 4 um, and lays out every layer again. From a clean checkout, `make signoff
 SIGNOFF_FLAGS="--record -j 15"` gave SIGNOFF PASS (run 114): 28 checks
-passed, among them the routing check's
-`top_layer`, which releases 1.0 to 1.5 failed on the project's own port
-pins, DRC with the kit's main, extra and density rules, LVS, the bench,
+passed, among them the routing check's `top_layer`, which releases 1.0 to
+1.5 failed on the project's own port pins, DRC with the kit's main, extra and density rules, LVS, the bench,
 gate simulation, mutants (26 of 30) and every goal. Lock, frozen, rebuilt,
 levels, faults and record were not applicable: a clean checkout has no
 lock to compare with (`signoff lock` in the working tree passes), and the
@@ -41,7 +40,8 @@ release 1.5's RTL (run 93). `make handoff` built and read back every view
 from the final database (run 115: 0 failed). `tb/pending` is empty.
 
 The synthesis netlist of run 114 is byte for byte that of releases 1.6 and
-1.7, and placement is unchanged. The clock trees, routing and fill differ.
+1.7, and placement is unchanged, while the clock trees, routing and fill
+were laid again.
 Releases 1.0 to 1.5 gave SIGNOFF OPEN on the routing row, which came from
 the port pins on TopMetal2 (runs 24, 39, 51, 62, 74 and 86).
 
@@ -349,16 +349,16 @@ result. Build results go under `build/`.
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
-clone of release 1.7's records (a514ff6) with an empty home, alone on the
-machine, it passed 6 of 6 steps in 40 minutes 3 seconds (run 112), and on
-release 1.6 in 32 minutes 37 seconds (run 108), both over the 20 minutes
-aimed at; release 1.5's took 20 minutes 48 seconds (run 90). The function
+clone of release 1.8's records (44a2531) with an empty home, alone on the
+machine, it passed 6 of 6 steps in 33 minutes 29 seconds (run 116), on
+release 1.7 in 40 minutes 3 seconds (run 112) and on release 1.6 in 32
+minutes 37 seconds (run 108), all over the 20 minutes aimed at; release 1.5's took 20 minutes 48 seconds (run 90). The function
 lane is the long pole. In run 108 the simulator's C++ builds of the bench
 took about 9 minutes, its runs about 5, and the 51 mutant runs about 14
 with 12 side by side, since the reset sweep and release 1.6's runs brought
 the bench's simulation time from 84 s to 369 to 431 s (design review W22).
-In run 112 the same RTL and bench gave 513 s of simulation, and the bench
-check ended after 1,132 s and the mutant check after 2,395 s.
+In run 116 the same RTL and bench gave 454 s of simulation, and the bench
+check ended after 924 s and the mutant check after 2,002 s.
 
 ## Open items
 
@@ -420,8 +420,9 @@ Function items that are listed and not fixed (design review):
   sample goes out as zero and counts as an underrun, never stale (W21).
 - The bench's simulation time grew from 84 s to 262 s with the reset sweep
   and to about 430 s with release 1.6's runs. CI took 32 minutes 37
-  seconds alone on release 1.6 (run 108) and 40 minutes 3 seconds on
-  release 1.7 (run 112), over the 20 minutes aimed at (W22).
+  seconds alone on release 1.6 (run 108), 40 minutes 3 seconds on
+  release 1.7 (run 112) and 33 minutes 29 seconds on release 1.8 (run
+  116), over the 20 minutes aimed at (W22).
 - A lane reset puts the core side of its FIFO into reset between
   `core_clk` edges while the core runs; only the phase detector's pop and
   lock logic reads the flags, and it relocks as after any lane stop (W23).
