@@ -424,10 +424,11 @@ so that they are not lost. The status column says which have a fix.
        TopMetal2 their south and north sides run side by side for 1,777 um
        and 1,311 um, and the kit's recommended rule TM2.bR asks for 5 um
        beside a TopMetal2 line wider than 5 um over a run of more than
-       50 um. Sign-off's DRC runs TM2.bR, but the rule measures TopMetal2
-       against its own wide part, and the separation check of KLayout
-       0.30.8 finds nothing between a layer and a part of itself, so the
-       kit's TopMetal2 table passed release 1.7's GDS.
+       50 um. Sign-off's DRC runs TM2.bR. With KLayout's default
+       shielding the kit's TM2.bR reports no pair in which both lines are
+       wider than 5 um, such as the two rings; a narrow line beside a wide
+       one is reported. The kit's TopMetal2 table passed release 1.7's
+       GDS.
      - Fixed in release 1.8. The rings stand 5 um apart, and the GDS stage
        ends with its own TopMetal2 check, which found both places on
        release 1.7's GDS and passes release 1.8's. ``make

@@ -278,8 +278,9 @@ openings (design review W19). Sign-off does not count it.
 
 The core supply rings keep the kit's recommended 5 um beside a TopMetal2
 line wider than 5 um over a run of more than 50 um (TM2.bR). Sign-off's
-deck runs that rule but finds no pair of TopMetal2 lines with it, so the
-GDS stage holds it with a TopMetal2 check of its own (design review W25).
+deck runs that rule but misses a pair of two lines that are both wider
+than 5 um, so the GDS stage holds it with a TopMetal2 check of its own
+(design review W25).
 
 Generated tables
 ================

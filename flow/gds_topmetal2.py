@@ -39,9 +39,10 @@ topmetal2.merge()
 # and growing back.
 wide = topmetal2.sized(-um(WIDE / 2)).sized(um(WIDE / 2))
 
-# KLayout's separation of a layer from a part of itself finds nothing, so
-# every pair closer than 5 um over the run is taken, and a pair is kept when
-# one of its two lines is wide.
+# With KLayout's default shielding, a separation of TopMetal2 from its own
+# wide part reports no pair in which both lines are wide: each line's own
+# edges hide the pair. So every pair closer than 5 um over the run is taken,
+# and a pair is kept when one of its two lines is wide.
 pairs = topmetal2.space_check(um(SPACE), False, db.Metrics.Euclidian, None, um(RUN) + 1, None)
 markers = []
 for pair in pairs.each():

@@ -101,9 +101,9 @@ layout on release 1.2's floorplan. Its record is
   (design review W25). Placement is unchanged, and the clock trees, routing
   and fill are laid again.
 - The GDS stage ends with a TopMetal2 check of its own that holds the rule,
-  because the kit's TM2.bR, which sign-off's DRC runs, finds no pair of
-  TopMetal2 lines here. `make gds-topmetal2-bad` shows it stop on two
-  10 um bars 4 um apart.
+  because the kit's TM2.bR, which sign-off's DRC runs, misses a pair of
+  two lines that are both wider than 5 um, as the rings are. `make
+  gds-topmetal2-bad` shows it stop on two 10 um bars 4 um apart.
 
 ## Release 1.7
 
@@ -345,7 +345,7 @@ result. Build results go under `build/`.
 | `make signoff` | synthesis to the final GDS, then the sign-off command and the project's own checks on the final netlist and layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make gds-grid-bad` | the GDS stage's grid check on a copy of the final GDS with one Metal1 fill box 2 nm off the 5 nm grid, which it must reject |
 | `make gds-topmetal2-bad` | the GDS stage's TopMetal2 check on a copy of the final GDS with two 10 um bars 4 um apart over 100 um, which it must reject |
-| `make routed-picture` | the picture of the final layout (`runs/routed_1_6.png`) |
+| `make routed-picture` | the picture of the final layout (`build/cbfb_chip/eco.png`; `runs/routed_1_8.png` is its copy from run 114) |
 | `make integration-tables RUN=N` | the generated tables of the integration notes, the spare-cell table among them, from the final layout and the reports of run N |
 
 `.ci/run` installs the packages that CI uses and runs `make ci`. On a clean
@@ -377,15 +377,15 @@ the kit's single-port SRAM and output pad cells, the same markers as on
 those cells alone ([runs/gds_fill.rst](runs/gds_fill.rst)).
 
 Sign-off's DRC runs the kit's recommended rule TM2.bR (5 um beside a
-TopMetal2 line wider than 5 um over a run of more than 50 um), but the rule
-measures TopMetal2 against its own wide part, and KLayout 0.30.8's
-separation check finds nothing between a layer and a part of itself. The
-kit's TopMetal2 table passed release 1.7's rings 4 um apart, and a test
-layout of two 10 um bars 4 um apart (run 113). The GDS stage's own
-TopMetal2 check (`flow/gds_topmetal2.py`) therefore stands in for it: the
-stage stops on any TopMetal2 shape under 5 um from a wide line over such a
-run and deletes the GDS. No other rule of the kit's deck was tested in this
-way.
+TopMetal2 line wider than 5 um over a run of more than 50 um). With
+KLayout's default shielding the kit's TM2.bR reports no pair in which both
+lines are wider than 5 um, such as the two rings; a narrow line beside a
+wide one is reported. The kit's TopMetal2 table passed release 1.7's rings
+4 um apart, and a test layout of two 10 um bars 4 um apart (run 113). The
+GDS stage's own TopMetal2 check (`flow/gds_topmetal2.py`) therefore stands
+in for it: the stage stops on any TopMetal2 shape under 5 um from a wide
+line over such a run and deletes the GDS. No other rule of the kit's deck
+was tested in this way.
 
 The kit's recommended rule Pad.d1R marks the kit's I/O cells' own Activ
 8.14 um (83 markers) and 10.97 um (34) from the bond pad openings, against
